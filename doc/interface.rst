@@ -223,8 +223,8 @@ Unmapped addresses read 0 and ignore writes. Fields not listed read 0.
    * - ``0x0018``
      - ``ERR``
      - RW1C
-     - [3:0] short symbol, [7:4] long symbol, [11:8] saturation, one bit
-       per antenna; sticky, a 1 written clears the bit
+     - [3:0] short symbol, [7:4] long symbol, one bit per antenna; sticky,
+       a 1 written clears the bit
    * - ``0x0020``
      - ``BIST_CTRL``
      - WO
@@ -340,16 +340,13 @@ old or the new record.
      - resource index
    * - 0
      - [23:8]
-     - occasion count, low 16 bits
+     - occasion count when the resource started, low 16 bits
    * - 0
      - [27:24]
      - short-symbol flags, one per antenna
    * - 0
      - [31:28]
      - long-symbol flags, one per antenna
-   * - 1
-     - [3:0]
-     - saturation flags, one per antenna
    * - 1
      - [19:4]
      - cycles from the resource's first step to its record, saturating at
@@ -428,15 +425,16 @@ for ``i`` from 0 to 255. Then ``(C, S)`` is ``(T(255-i), T(i))`` for
 
 Rotation and scaling. ``xI = dI*C - dQ*S`` and ``xQ = dI*S + dQ*C``
 exactly. The result is ``y = sat16((x + 2^(14+sh)) >> (15+sh))`` for each
-component, with an arithmetic shift. The scale shift ``sh`` is 0 when
-``2*S*R <= K``, and otherwise the smallest ``n`` from 1 to 15 with
-``S*R <= K*2^(n-1)``, so that ``S*R/K`` rotated tones at full scale do not
-saturate.
+component, with an arithmetic shift. A subcarrier is hit at most
+``H = R*ceil(S/K)`` times in a resource, and the scale shift ``sh`` is the
+smallest ``n`` from 1 to 15 with ``H <= 2^(n-1)``, that is
+``ceil(log2(H)) + 1``. The extra bit covers the gain of up to the square
+root of two that a rotation gives one component.
 
 Accumulation. Each subcarrier's sum starts at 0 for every resource and
-adds ``y`` with ``sat16`` after every addition, in symbol order. A
-saturation in the rotation or the accumulation sets the antenna's
-saturation flag.
+adds ``y`` with ``sat16`` after every addition, in symbol order. With the
+scale shift above, neither the rotation nor the sums can reach the clamp
+for fields in range, so no saturation flag is kept.
 
 Throughput
 ----------

@@ -89,9 +89,6 @@ Ports
    * - ``st_err_short``, ``st_err_long``
      - out
      - With ``st_sym_done``: the symbol was short or long.
-   * - ``st_sat``
-     - out
-     - Pulse: a lane or bank saturated.
    * - ``st_rd_done``
      - out
      - Pulse: the final beat of the grid has been taken at ``est_*``.

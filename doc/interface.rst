@@ -66,8 +66,8 @@ A reset of one domain alone works as follows.
   performed at most once. The core keeps running.
 
 After ``rst_core_n`` rises, the banks are written to zero (128 cycles).
-``toneN_ready`` stays 0 until this sweep has ended and rises no later than
-160 ``clk_core`` cycles after the release. After a core reset each antenna
+``STATUS.ready`` rises no later than 160 ``clk_core`` cycles after the
+release, and ``toneN_ready`` stays 0 until then. After a core reset each antenna
 input discards beats until a beat with ``toneN_first`` set, and keeps that
 beat. The symbol buffer must restart every antenna at an occasion's first
 symbol.
@@ -187,6 +187,7 @@ Register map
 ------------
 
 Unmapped addresses read 0 and ignore writes. Fields not listed read 0.
+Every register returns to 0 on a core reset, except ``ID``.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,199 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had
+no part in it. They worked concrete cases through the plan and recomputed
+its budgets, and each fault below comes with the case that fails. Every
+fault was fixed in the plan or the specification, and no requirement was
+relaxed. R1 to R12 are the review's findings, and F1 to F6 were found
+later. The bank-mapping enumeration of the reference model is in place.
+The other covering tests and runs are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Banks were cleared only by readout. After power-up, BIST, scan, or
+       a core reset in mid-resource (after symbol 5 of 8 at full load),
+       the next resource added onto old or unknown contents.
+     - high
+     - All 128 words of the twelve banks are written to zero in parallel
+       after every core-reset release and at the end of BIST, with ready
+       and credits held at 0.
+     - ``test=resets``, ``test=bist``, netlist simulation from random
+       starts
+     - planned
+   * - R2
+     - Credits counted only full groups. At ``LANES`` 6, comb 12 and 100
+       PRBs a symbol has 16 groups and 4 tones, so the 17th step never
+       came and the block hung. A short symbol or a missing ``last``
+       shifted every later group.
+     - high
+     - Symbols are framed by ``toneN_last`` against ``12*nprb``. The final
+       group is padded and credited, and a lane-valid mask stops the
+       unused lanes' writes. Short symbols are padded and long ones dropped
+       up to ``last``, and both are flagged.
+     - ``test=combs``, ``test=framing``
+     - planned
+   * - R3
+     - With read-and-clear readout and one output register, a one-cycle
+       drop of ``estN_ready`` lost 16 to 24 tones that were already
+       cleared.
+     - high
+     - Four-beat egress FIFO, ``estN_ready`` registered at the east edge,
+       and a bank read issued only for a free FIFO entry, counting beats in
+       flight.
+     - ``test=stalls``
+     - planned
+   * - R4
+     - The two halves of a word are read one or two beats apart, so a
+       clear one or two cycles after a read could write a word in the cycle
+       in which it is read. The SRAM views define no result for that.
+     - medium
+     - Clear three beats after the read (now tied to a later read, see
+       F3). The bank's simulation model returns X for such a read.
+     - bank-mapping enumeration of the reference model, every testbench
+       run
+     - enumeration covered now, tests planned
+   * - R5
+     - Clock gates stayed closed during the synchronous reset and in BIST,
+       so gated flops were never reset and BIST never clocked the banks. A
+       partition stopped in mid-readout repeated its last beat, and a
+       stopped partition kept ``tone_ready`` at 1 and swallowed beats.
+     - high
+     - Gate enables ORed with the synchronized reset and with
+       ``mbist_en``. The instance gate closes only when the partition is
+       idle, and ready, valid and credits are held at 0 by ungated flops
+       while it is stopped.
+     - four-state reset check, ``test=muted``, ``test=bist``
+     - planned
+   * - R6
+     - A core reset between the core raising the acknowledge and the
+       register side sampling it returned read data 0. A toggle handshake
+       replayed the last write after a core reset. Leaving shift left a
+       random pending request, which was then performed.
+     - high
+     - Four-phase handshake. The core-side acknowledge and read data are
+       on the register reset, and a request pending during a core reset is
+       performed once after it. Mode pins change only with both resets
+       asserted (for ``scan_en`` see F4).
+     - ``test=resets``
+     - planned
+   * - R7
+     - A shift of log2(S*R/K) ignored the rotation gain. The tone
+       (32767, -32767) at a 45 degree phasor gives I = 46,338, so four
+       repetitions saturated about 29% low.
+     - medium
+     - One more bit of scale shift for the rotation gain. The hit count
+       was later corrected from S*R/K to R*ceil(S/K), because S*R/K
+       undercounts when S is not a multiple of K (S = 1, K = 2 and R = 4
+       hit a subcarrier four times, not twice). The exact rule is on the
+       interface page.
+     - ``test=saturation``
+     - planned
+   * - R8
+     - With one M8 and M9 strap per net every 50 um and each bump as one
+       source point, a sheet model gave 11.4% drop against the top's
+       share.
+     - high
+     - M8 and M9 straps about every 10 um per net, bumps modelled as pad
+       footprints, and the limit shared out as 1.8% at the top and 0.6% in
+       a partition at full load.
+     - sign-off ir at both levels on the full-load workload
+     - planned
+   * - R9
+     - The shipped SRAM Liberty gives 1.345 pJ a clock edge, about 3.8
+       times the required SRAM power, so IR analysis would see 245 to
+       330 mW instead of about 140 mW.
+     - medium
+     - Run-time Liberty copies scaled to the required figures and named in
+       the sign-off configuration. Read and write clocks gated separately.
+       IR figures reported as estimates.
+     - sign-off ir, macro power per bank against 2.0 mW
+     - planned
+   * - R10
+     - The root gate sits about 30 ps into the tree, but its enable came
+       from a register balanced at about 550 ps, giving -57 ps of setup
+       slack at SS with RVT cells.
+     - medium
+     - Enable computed one cycle early and launched from a register clocked
+       ahead of the balanced tree, with the offset in the clock budget.
+     - sign-off timing, gating check at SS after the clock tree
+     - planned
+   * - R11
+     - M5 is vertical, so along the bank row only M6, and M4 and M2 beside
+       the banks, can carry the buses. 506 to 634 wires needed 1.8 to 2.2
+       times the M6 of the strips.
+     - medium
+     - Write bus on M6 over the banks, read bus cut to 256 wires, wide-pitch
+       M6 straps over the row, and a track budget per layer.
+     - partition global route with no overflow, congestion map kept
+     - planned
+   * - R12
+     - The partitions ended at the die's east edge, so the top had no rows
+       for the 1,036 buffers of the estimate ports.
+     - medium
+     - A strip of top rows about 5 um wide along the east edge.
+     - sign-off electrical at the top
+     - planned
+   * - F1
+     - After a core reset the ingress threw away the first valid symbol, so
+       every later resource was one symbol out.
+     - high
+     - ``toneN_first`` marks the first beat of an occasion. After a core
+       reset the ingress discards beats up to that beat and keeps it.
+     - ``test=resets``, ``test=framing``
+     - planned
+   * - F2
+     - The Gold sequence started at index 0 on the resource's first PRB
+       instead of at the resource's own index.
+     - high
+     - The ``m0`` field, and an advance of ``1600 + 2*m0`` at each symbol
+       start.
+     - ``test=combs`` with nonzero ``m0``
+     - planned
+   * - F3
+     - With a fixed clear delay of three cycles, a one-cycle output stall
+       made a readout read meet a clear of the same word.
+     - medium
+     - Beat ``n`` is cleared with the read of beat ``n+3``, and the last
+       three beats after the final read.
+     - bank-mapping enumeration of the reference model, ``test=stalls``
+     - enumeration covered now, tests planned
+   * - F4
+     - Scan could not capture logic, because ``scan_en`` could fall only
+       during reset.
+     - medium
+     - ``scan_en`` may change while ``test_mode`` is 1 with the resets
+       released. The capture-mode timing constraints are not built yet.
+     - scan shift simulation, capture timing with scan insertion
+     - open until scan insertion
+   * - F5
+     - The asynchronous assertion of a reset reached synchronous resets and
+       clock-gate enables at a time unrelated to the clock, which could
+       corrupt a ``cfg_ram`` write or glitch a gate.
+     - high
+     - Two ordinary flops after each synchronizer, which alone drive the
+       synchronous resets and gate enables.
+     - ``test=resets`` (core reset in each cycle of a ``CFG`` write),
+       sign-off timing and clock-domain crossing check
+     - planned
+   * - F6
+     - A bank writes two cycles after its read, so two steps that hit one
+       word two cycles apart (a one-cycle gap in the step stream, or
+       consecutive symbols with one tone each) read the word while it is
+       written.
+     - high
+     - Steps back to back or at least two idle cycles apart, and at least
+       two idle cycles between symbols.
+     - bank-mapping enumeration of the reference model (steps within a
+       symbol), ``test=combs`` with one tone per symbol (steps across
+       symbols)
+     - partly covered now (enumeration), tests planned

@@ -1,0 +1,248 @@
+Floorplan
+=========
+
+The die is a rectangle of about 350 x 250 um, width to height 1.4 to 1. A
+column on the west edge holds the top's logic and its two SRAMs. The four
+partitions are stacked north to south, ``u_ant0`` at the north edge, and
+each spans from the column to a strip of top rows about 5 um wide along the
+east edge. Each partition therefore takes its tones from the west and sends
+its estimates to the east over the shortest path. The register port and the
+two SRAMs sit at the south end of the column, next to the south-edge pins.
+
+Sizes
+-----
+
+Cell areas use 0.12 um\ :sup:`2` a cell until the first synthesis gives the
+real figures. The rows marked *synthesis* are replaced then, and the sizes
+below them are derived again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Item
+     - Derivation
+     - Value
+   * - partition cells (*synthesis*)
+     - 60,000 x 0.12 um\ :sup:`2`
+     - 7,200 um\ :sup:`2`
+   * - partition SRAM
+     - 12 x 8.36 x 33.6 um (``fakeregfile_128x64``)
+     - 3,371 um\ :sup:`2`
+   * - partition area
+     - (7,200 + 3,371) / 0.63
+     - 16,800 um\ :sup:`2`
+   * - top cells (*synthesis*)
+     - 30,000 x 0.12 um\ :sup:`2`
+     - 3,600 um\ :sup:`2`
+   * - top SRAM
+     - 16.72 x 84 um (``fakeram_256x128``) + 16.72 x 42 um
+       (``fakeram_256x64``)
+     - 2,107 um\ :sup:`2`
+   * - column area
+     - (3,600 + 2,107) / 0.63
+     - 9,060 um\ :sup:`2`
+
+The width of the die is the column, the partition and the east strip, with
+a channel of about 6 um on each side of the partitions. With ``H`` the die
+height, the width is ``1.4*H``, the partition width is ``1.4*H - 55`` um
+and the partition height is 16,800 um\ :sup:`2` divided by that width. Four
+partition heights and three channels make up ``H``. A die of 250 um height
+gives the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 350 x 250 um
+   * - partition
+     - 295 x 57 um
+   * - channels between partitions
+     - (250 - 4 x 57) / 3 = 7.3 um, within the 12 um limit
+   * - column
+     - 38 um wide, which is 9,060 / 250 = 36 um of area rounded up so that
+       the 16.72 um SRAMs sit beside a strip of logic
+   * - east strip
+     - 5 um wide, for the 1,036 buffers of the estimate ports
+
+Channels carry no cells. Every top port needs a buffer, so the estimate
+ports are buffered in the east strip and all other ports in the column.
+
+Partition
+---------
+
+The ingress and the lanes fill the west third of the partition, the twelve
+banks run in a row through the middle, and the egress sits against the
+east edge. Every SRAM pin is on the macro's west edge on M4, so each bank
+needs a logic channel on its pin side. The banks are placed in six facing
+pairs, one in orientation FN and one in N, so that the two banks of a pair
+share one pin channel. The bank logic (its registers, the read-modify-write
+adders, the write crossbar's output register and the readout slot select)
+is placed in that channel and in the strips beside the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Item
+     - Derivation
+     - Value
+   * - bank logic (*synthesis*)
+     - about 1,000 cells a bank, 120 um\ :sup:`2` / 0.63
+     - 190 um\ :sup:`2`
+   * - pin channel of a pair
+     - 2 x 190 / 33.6 um
+     - 11.3 um
+   * - bank row
+     - 12 x 8.36 + 6 x 11.3 um
+     - 168 um
+   * - strips beside the row
+     - (57 - 33.6) / 2 um
+     - 11.7 um each
+
+With the ingress and the lanes in the west 98 um, about 30 um of the
+partition's width is left for the egress at the east edge.
+
+Track budget
+------------
+
+The write and read buses run east to west along the bank row. The SRAMs
+obstruct M1 to M4 over their whole area, and M5 runs vertically, so over
+the banks only M6 can carry the buses. Beside the row, in the strips, M6,
+M4 and M2 run horizontally. The pitches below are those of the ASAP7
+technology LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch
+     - Tracks per um
+     - Over the row (33.6 um)
+     - In the strips (23.4 um)
+   * - M2
+     - horizontal
+     - 36 nm
+     - 27.8
+     - blocked
+     - 650
+   * - M4
+     - horizontal
+     - 48 nm
+     - 20.8
+     - blocked
+     - 487
+   * - M5
+     - vertical
+     - 48 nm
+     - 20.8
+     - power straps
+     - vertical only
+   * - M6
+     - horizontal
+     - 64 nm
+     - 15.6
+     - 525
+     - 365
+   * - M7
+     - vertical
+     - 64 nm
+     - 15.6
+     - top only
+     - top only
+
+The buses are shared out as follows. Power straps are given their share
+first, and half of M4 in the strips is left to the local routing of the
+bank logic. M2 carries local routing only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+     - Layer
+     - Free tracks
+     - Use
+   * - write bus
+     - about 250
+     - M6 over the row
+     - 446 (15% left to wide-pitch straps)
+     - 56%
+   * - read bus
+     - 160 of 256
+     - M6 in the strips
+     - 292 (20% left to straps)
+     - 55%
+   * - read bus
+     - 96 of 256
+     - M4 in the strips
+     - 243
+     - 40%
+
+The write bus is the lanes' tones with their addresses and lane-valid
+bits. The read bus is cut to 256 wires by placing each tone in its output
+slot at the bank. Both buses stay below 60% of the free tracks on every
+layer. The partition's global route is run before anything else to confirm
+this, because the bundle between the lanes, the banks and the egress is
+the main congestion risk of the design.
+
+Pins
+----
+
+Every partition is placed in orientation N, so all four have their pins at
+the same places. The top places each antenna's tone and estimate pins at
+the height of that antenna's partition pins, so the port paths run straight
+across the column and the east strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+     - Count
+     - Layer
+   * - ``prs_antenna``
+     - west
+     - ``tone_*``, ``st_*``, clock, reset, test and scan pins
+     - 300
+     - M4
+   * - ``prs_antenna``
+     - west
+     - ``bc_*``
+     - 260
+     - M6
+   * - ``prs_antenna``
+     - east
+     - ``est_*``
+     - 259
+     - M4
+   * - ``vaduz_prs``
+     - west
+     - ``toneN_*``, 260 in front of each partition
+     - 1,040
+     - M4
+   * - ``vaduz_prs``
+     - east
+     - ``estN_*``, 259 in front of each partition
+     - 1,036
+     - M4
+   * - ``vaduz_prs``
+     - south, below the column
+     - register port (83), clocks, resets and test pins (6), scan (73)
+     - 162
+     - M5
+
+Pins are placed on every second track. On the 57 um edge of a partition
+that gives 593 places on M4 and 445 on M6, and on the 38 um of the column's
+south edge 395 places on M5, so no edge is more than 60% full.
+
+Layers
+------
+
+Signals use M1 to M6 in a partition and M1 to M7 at the top. M7 runs
+vertically, so top signals can cross a partition only from north to south,
+and none needs to. M8 and M9 carry power only.

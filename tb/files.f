@@ -1,0 +1,2 @@
+tb/vaduz_prs_protocol.sv
+tb/vaduz_prs_tb.sv

@@ -1,0 +1,1737 @@
+// Vaduz-PRS top-level testbench
+
+`timescale 1ns/1ps
+
+module vaduz_prs_tb;
+
+  localparam int ANTENNAS = 4;
+  localparam int LANES = 6;
+  localparam int MAX_LINES = 8192;
+  localparam int MAX_SYMBOLS = 4096;
+  localparam int MAX_WRITES = 2048;
+  localparam int MAX_RECORDS = 256;
+  localparam int MAX_GRIDS = 512;
+  localparam int MAX_SERIALS = 1024;
+  localparam int MAX_PASSES = 8;
+  localparam int QUEUE_DEPTH = 64;
+
+  localparam real DRIVE_NS = 0.060;
+  localparam real SAMPLE_NS = 0.050;
+  localparam real REG_PERIOD_NS = 5.0;
+  localparam real REG_DRIVE_NS = 0.5;
+  localparam real REG_SAMPLE_NS = 0.3;
+
+  localparam int CORE_RESET_MIN = 16;
+  localparam int REG_RESET_MIN = 8;
+  localparam int SWEEP_CYCLES = 128;
+  localparam int READY_LIMIT = 160;
+  localparam int RESET_DROP_CYCLES = 15;
+  localparam int STALL_LIMIT = 20000;
+  localparam int REG_TIMEOUT = 100;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0004;
+  localparam logic [15:0] ADDR_NUM_RES = 16'h0008;
+  localparam logic [15:0] ADDR_STATUS = 16'h000C;
+  localparam logic [15:0] ADDR_OCC_COUNT = 16'h0010;
+  localparam logic [15:0] ADDR_REC_PTR = 16'h0014;
+  localparam logic [15:0] ADDR_ERR = 16'h0018;
+  localparam logic [15:0] ADDR_BIST_CTRL = 16'h0020;
+  localparam logic [15:0] ADDR_BIST_STATUS = 16'h0024;
+  localparam logic [15:0] ADDR_BIST_BANK = 16'h0028;
+  localparam logic [15:0] ADDR_CFG = 16'h1000;
+  localparam logic [15:0] ADDR_REC = 16'h2000;
+  localparam logic [31:0] ID_VALUE = 32'h5052_5301;
+
+  localparam int MODE_OFF = 0;
+  localparam int MODE_STREAM = 1;
+  localparam int MODE_JUNK = 2;
+  localparam int MODE_TAIL = 3;
+
+  // Ports
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic mbist_en = 1'b0;
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+  logic [ANTENNAS-1:0][255:0] tone_data = '0;
+  logic [ANTENNAS-1:0] tone_valid = '0;
+  logic [ANTENNAS-1:0] tone_last = '0;
+  logic [ANTENNAS-1:0] tone_first = '0;
+  wire [ANTENNAS-1:0] tone_ready;
+  wire [ANTENNAS-1:0][255:0] est_data;
+  wire [ANTENNAS-1:0] est_valid;
+  wire [ANTENNAS-1:0] est_last;
+  logic [ANTENNAS-1:0] est_ready = '0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  vaduz_prs dut (
+    .clk_core    (clk_core),
+    .clk_reg     (clk_reg),
+    .rst_core_n  (rst_core_n),
+    .rst_reg_n   (rst_reg_n),
+    .test_mode   (test_mode),
+    .mbist_en    (mbist_en),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .tone0_data  (tone_data[0]),
+    .tone0_valid (tone_valid[0]),
+    .tone0_last  (tone_last[0]),
+    .tone0_first (tone_first[0]),
+    .tone0_ready (tone_ready[0]),
+    .tone1_data  (tone_data[1]),
+    .tone1_valid (tone_valid[1]),
+    .tone1_last  (tone_last[1]),
+    .tone1_first (tone_first[1]),
+    .tone1_ready (tone_ready[1]),
+    .tone2_data  (tone_data[2]),
+    .tone2_valid (tone_valid[2]),
+    .tone2_last  (tone_last[2]),
+    .tone2_first (tone_first[2]),
+    .tone2_ready (tone_ready[2]),
+    .tone3_data  (tone_data[3]),
+    .tone3_valid (tone_valid[3]),
+    .tone3_last  (tone_last[3]),
+    .tone3_first (tone_first[3]),
+    .tone3_ready (tone_ready[3]),
+    .est0_data   (est_data[0]),
+    .est0_valid  (est_valid[0]),
+    .est0_last   (est_last[0]),
+    .est0_ready  (est_ready[0]),
+    .est1_data   (est_data[1]),
+    .est1_valid  (est_valid[1]),
+    .est1_last   (est_last[1]),
+    .est1_ready  (est_ready[1]),
+    .est2_data   (est_data[2]),
+    .est2_valid  (est_valid[2]),
+    .est2_last   (est_last[2]),
+    .est2_ready  (est_ready[2]),
+    .est3_data   (est_data[3]),
+    .est3_valid  (est_valid[3]),
+    .est3_last   (est_last[3]),
+    .est3_ready  (est_ready[3]),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata)
+  );
+
+  // Run settings
+  string test_list = "";
+  int seed = 1;
+  real core_period_ns = 0.709;
+  real core_high_ns = 0.354;
+  real core_low_ns = 0.355;
+  real reg_phase_ns = 1.37;
+  real watchdog_us = 300.0;
+  int errors = 0;
+  logic [31:0] random_state = 32'h2545_F491;
+
+  // Case vectors
+  string case_folder = "tests/cases";
+  logic [47:0] regs_mem [MAX_WRITES];
+  logic [31:0] stim_mem [MAX_SYMBOLS];
+  logic [31:0] seed_mem [1];
+  logic [259:0] est_mem [ANTENNAS][MAX_LINES];
+  logic [259:0] est_load [MAX_LINES];
+  logic [63:0] rec_mem [MAX_RECORDS];
+  int regs_count = 0;
+  int stim_count = 0;
+  int rec_count = 0;
+  int est_count [ANTENNAS];
+  logic [31:0] tone_seed = 32'd0;
+
+  // Stimulus layout
+  int line_beats [MAX_SYMBOLS];
+  int line_offset [MAX_SYMBOLS];
+  int line_resource [MAX_SYMBOLS];
+  int resource_count = 0;
+  int resource_last_line [MAX_GRIDS];
+  int grid_count [ANTENNAS];
+  int grid_start [ANTENNAS][MAX_GRIDS];
+  int grid_length [ANTENNAS][MAX_GRIDS];
+
+  // Table model
+  logic [31:0] table_word [128][8];
+  logic [31:0] case_ctrl = 32'd0;
+  logic [31:0] case_num_res = 32'd0;
+  int sequence_resource [MAX_SERIALS];
+  int sequence_occasion [MAX_SERIALS];
+  int sequence_count = 0;
+
+  string case_names [9] = '{"workload", "partial", "idle", "small", "combs", "stalls", "framing", "muted", "saturation"};
+
+  // Core-side traffic state
+  longint core_cycles = 0;
+  longint last_progress = 0;
+  bit traffic_on = 1'b0;
+  bit stalled = 1'b0;
+  int passes = 1;
+  int serial_base = 0;
+  logic [MAX_PASSES-1:0] plan [ANTENNAS];
+  int drive_mode [ANTENNAS];
+  int drive_pass [ANTENNAS];
+  int drive_line [ANTENNAS];
+  int drive_beat [ANTENNAS];
+  logic [31:0] drive_state [ANTENNAS];
+  logic [255:0] beat_data [ANTENNAS];
+  bit beat_first [ANTENNAS];
+  bit beat_last [ANTENNAS];
+  bit beat_loaded [ANTENNAS];
+  int tail_left [ANTENNAS];
+  int gap_left [ANTENNAS];
+  int drop_left [ANTENNAS];
+  longint stream_taken [ANTENNAS];
+  bit disabled_window [ANTENNAS];
+  int hold_pass = -1;
+  int gap_percent = 0;
+  int drop_percent = 0;
+
+  // Expected grids per antenna
+  int pending_grid [ANTENNAS][QUEUE_DEPTH];
+  int pending_serial [ANTENNAS][QUEUE_DEPTH];
+  longint pending_due [ANTENNAS][QUEUE_DEPTH];
+  int pending_head [ANTENNAS];
+  int pending_tail [ANTENNAS];
+  int out_index [ANTENNAS];
+  bit last_valid [ANTENNAS];
+  bit last_taken [ANTENNAS];
+  logic [256:0] last_beat [ANTENNAS];
+  longint grids_checked = 0;
+  longint beats_checked = 0;
+
+  // Resource timing
+  longint first_in [MAX_SERIALS];
+  longint last_out [MAX_SERIALS];
+
+  // Expected records since the last core reset
+  logic [63:0] expected_record [MAX_RECORDS];
+  int expected_records = 0;
+  int resources_fed = 0;
+
+  // Reset tracking
+  int core_reset_age = 0;
+  int core_since_release = 1000000;
+  bit core_reset_done = 1'b0;
+  longint core_release_cycle = 0;
+  int reg_reset_age = 0;
+  int reg_since_release = 1000000;
+  bit reg_reset_done = 1'b0;
+  bit ready_check_armed = 1'b0;
+  bit unknown_reported = 1'b0;
+  logic [ANTENNAS-1:0] ready_expected = '0;
+  logic [ANTENNAS-1:0] ready_seen = '0;
+
+  // Register monitor state
+  longint reg_cycles = 0;
+  bit previous_ack = 1'b0;
+  bit previous_req = 1'b0;
+  logic [31:0] previous_rdata = '0;
+  int acks_in_request = 0;
+
+  // Faults named by the SRAM models' plusargs
+  logic [3:0] fault_partitions = '0;
+  logic [11:0] fault_banks [ANTENNAS];
+  bit fault_cfg = 1'b0;
+  bit fault_rec = 1'b0;
+  bit faults_present = 1'b0;
+  logic [31:0] bist_status_bits = 32'd0;
+
+  vaduz_prs_protocol protocol (
+    .clk_core   (clk_core),
+    .clk_reg    (clk_reg),
+    .core_check (core_reset_done && rst_core_n),
+    .reg_check  (reg_reset_done && rst_reg_n),
+    .est_data   (est_data),
+    .est_valid  (est_valid),
+    .est_last   (est_last),
+    .est_ready  (est_ready),
+    .reg_req    (reg_req),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata)
+  );
+
+  // ------------------------------------------------------------------
+  // Utilities
+
+  // Print only the first failures, because one fault often repeats every cycle.
+  function automatic void fail(input string message);
+    errors++;
+    if (errors > 20) return;
+    $display("BENCH FAIL at %0t, core cycle %0d: %s", $time, core_cycles, message);
+    $error("%s", message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d failures", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    if (limit <= 1) return 0;
+    return int'(next_random() % limit);
+  endfunction
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  function automatic logic [31:0] initial_tone_state(input int antenna);
+    logic [31:0] state;
+    state = tone_seed ^ (32'(antenna) * 32'h9E37_79B9);
+    if (state == 32'd0) state = 32'd1;
+    return state;
+  endfunction
+
+  function automatic bit has_text(input string text, input string part);
+    if (part.len() == 0 || part.len() > text.len()) return 1'b0;
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit test_selected(input string name);
+    string list;
+    int start;
+    list = {test_list, ","};
+    start = 0;
+    for (int i = 0; i < list.len(); i++) begin
+      if (list.getc(i) == ",") begin
+        if (i > start && list.substr(start, i - 1) == name) return 1'b1;
+        start = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int resource_beats(input int serial);
+    int index;
+    index = sequence_resource[serial];
+    return (12 * int'(table_word[index][0][15:8]) + 7) / 8;
+  endfunction
+
+  function automatic int resource_limit(input int serial);
+    int index;
+    int symbols;
+    index = sequence_resource[serial];
+    symbols = int'(table_word[index][0][19:16]) * int'(table_word[index][0][25:20]);
+    return (symbols + 1) * 2592 / LANES;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Case loading
+
+  task automatic require_file(input string path, output bit found);
+    int handle;
+    handle = $fopen(path, "r");
+    found = (handle != 0);
+    if (found) $fclose(handle);
+    else fail($sformatf("missing vector file %s", path));
+  endtask
+
+  task automatic load_case(input string name, output bit ok);
+    string folder;
+    bit found;
+    int line;
+    int offset;
+    int resource;
+    ok = 1'b1;
+    folder = {case_folder, "/", name, "/"};
+    $display("[%0t] loading case %s", $time, name);
+
+    for (int i = 0; i < MAX_WRITES; i++) regs_mem[i] = '1;
+    for (int i = 0; i < MAX_SYMBOLS; i++) stim_mem[i] = '1;
+    for (int i = 0; i < MAX_RECORDS; i++) rec_mem[i] = '1;
+    seed_mem[0] = '1;
+
+    require_file({folder, "regs.hex"}, found);
+    ok &= found;
+    if (found) $readmemh({folder, "regs.hex"}, regs_mem);
+    require_file({folder, "stim.hex"}, found);
+    ok &= found;
+    if (found) $readmemh({folder, "stim.hex"}, stim_mem);
+    require_file({folder, "seed.hex"}, found);
+    ok &= found;
+    if (found) $readmemh({folder, "seed.hex"}, seed_mem);
+    require_file({folder, "rec.hex"}, found);
+    ok &= found;
+    if (found) $readmemh({folder, "rec.hex"}, rec_mem);
+    for (int a = 0; a < ANTENNAS; a++) begin
+      require_file($sformatf("%sest_a%0d.hex", folder, a), found);
+      ok &= found;
+      for (int i = 0; i < MAX_LINES; i++) est_load[i] = '1;
+      if (found) $readmemh($sformatf("%sest_a%0d.hex", folder, a), est_load);
+      for (int i = 0; i < MAX_LINES; i++) est_mem[a][i] = est_load[i];
+    end
+    if (!ok) return;
+
+    // Count entries up to the fill value
+    regs_count = 0;
+    while (regs_count < MAX_WRITES && regs_mem[regs_count] !== '1) regs_count++;
+    stim_count = 0;
+    while (stim_count < MAX_SYMBOLS && stim_mem[stim_count] !== '1) stim_count++;
+    rec_count = 0;
+    while (rec_count < MAX_RECORDS && rec_mem[rec_count] !== '1) rec_count++;
+    if (seed_mem[0] === '1 || $isunknown(seed_mem[0])) begin
+      fail({folder, "seed.hex has no seed"});
+      ok = 1'b0;
+    end
+    tone_seed = seed_mem[0];
+    if (regs_count == 0) begin
+      fail({folder, "regs.hex is empty"});
+      ok = 1'b0;
+    end
+
+    // Build the table model
+    for (int i = 0; i < 128; i++)
+      for (int w = 0; w < 8; w++) table_word[i][w] = 32'd0;
+    case_ctrl = 32'd0;
+    case_num_res = 32'd0;
+    for (int i = 0; i < regs_count; i++) begin
+      logic [15:0] address;
+      logic [31:0] data;
+      address = regs_mem[i][47:32];
+      data = regs_mem[i][31:0];
+      if (address >= ADDR_CFG && address < ADDR_REC) table_word[(address - ADDR_CFG) >> 5][address[4:2]] = data;
+      else if (address == ADDR_CTRL) case_ctrl = data;
+      else if (address == ADDR_NUM_RES) case_num_res = data;
+    end
+    if (regs_mem[regs_count - 1][47:32] != ADDR_CTRL) begin
+      fail("the last write of regs.hex is not CTRL");
+      ok = 1'b0;
+    end
+
+    // Walk the schedule
+    sequence_count = 0;
+    for (int occasion = 0; occasion < 1100 && sequence_count < MAX_SERIALS; occasion++)
+      for (int r = 0; r < int'(case_num_res[7:0]) && r < 128 && sequence_count < MAX_SERIALS; r++)
+        if (table_word[r][0][0] && !table_word[r][2][occasion % 16]) begin
+          sequence_resource[sequence_count] = r;
+          sequence_occasion[sequence_count] = occasion;
+          sequence_count++;
+        end
+
+    // Split the symbols into resources
+    resource_count = 0;
+    offset = 0;
+    resource = -1;
+    for (line = 0; line < stim_count; line++) begin
+      line_beats[line] = int'(stim_mem[line][15:0]);
+      line_offset[line] = offset;
+      offset += line_beats[line];
+      if (stim_mem[line][25]) begin
+        resource = resource_count;
+        resource_count++;
+      end
+      if (resource < 0) begin
+        fail("stim.hex does not begin with a resource's first symbol");
+        ok = 1'b0;
+        return;
+      end
+      if (line_beats[line] == 0) begin
+        fail($sformatf("stim.hex line %0d sends no beat", line + 1));
+        ok = 1'b0;
+      end
+      line_resource[line] = resource;
+      resource_last_line[resource] = line;
+    end
+
+    // Split the expected beats into grids
+    for (int a = 0; a < ANTENNAS; a++) begin
+      est_count[a] = 0;
+      while (est_count[a] < MAX_LINES && est_mem[a][est_count[a]] !== '1) est_count[a]++;
+      grid_count[a] = 0;
+      for (int i = 0; i < est_count[a]; i++) begin
+        if (i == 0 || est_mem[a][i - 1][256]) begin
+          grid_start[a][grid_count[a]] = i;
+          grid_length[a][grid_count[a]] = 0;
+          grid_count[a]++;
+        end
+        grid_length[a][grid_count[a] - 1]++;
+      end
+      if (est_count[a] > 0 && !est_mem[a][est_count[a] - 1][256]) begin
+        fail($sformatf("est_a%0d.hex does not end with a final beat", a));
+        ok = 1'b0;
+      end
+    end
+
+    // Cross-check the files against the table model
+    if (rec_count != resource_count) begin
+      fail($sformatf("%s: %0d records for %0d resources", name, rec_count, resource_count));
+      ok = 1'b0;
+    end
+    if (case_ctrl[0] && resource_count > sequence_count) begin
+      fail($sformatf("%s: %0d resources sent but the table runs %0d", name, resource_count, sequence_count));
+      ok = 1'b0;
+    end
+    for (int a = 0; a < ANTENNAS; a++) begin
+      int expected_grids;
+      expected_grids = (case_ctrl[0] && case_ctrl[4 + a]) ? resource_count : 0;
+      if (grid_count[a] != expected_grids) begin
+        fail($sformatf("est_a%0d.hex holds %0d grids, expected %0d", a, grid_count[a], expected_grids));
+        ok = 1'b0;
+      end else begin
+        for (int g = 0; g < grid_count[a]; g++)
+          if (grid_length[a][g] != resource_beats(g)) begin
+            fail($sformatf("est_a%0d.hex grid %0d has %0d beats, the table gives %0d", a, g, grid_length[a][g], resource_beats(g)));
+            ok = 1'b0;
+          end
+      end
+    end
+    for (int k = 0; k < rec_count && k < sequence_count; k++)
+      if (rec_mem[k][7:0] != sequence_resource[k][7:0] || rec_mem[k][23:8] != sequence_occasion[k][15:0]) begin
+        fail($sformatf("rec.hex record %0d names resource %0d occasion %0d, the table gives %0d and %0d",
+                       k, rec_mem[k][7:0], rec_mem[k][23:8], sequence_resource[k], sequence_occasion[k]));
+        ok = 1'b0;
+      end
+    $display("[%0t] case %s: %0d writes, %0d symbols in %0d resources, %0d records, grids %0d %0d %0d %0d",
+             $time, name, regs_count, stim_count, resource_count, rec_count,
+             grid_count[0], grid_count[1], grid_count[2], grid_count[3]);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core clock: sample before the edge, drive after it
+
+  function automatic void push_pending(input int antenna, input int grid, input int serial, input longint due);
+    if (pending_tail[antenna] - pending_head[antenna] >= QUEUE_DEPTH) begin
+      fail($sformatf("grid queue overflow on antenna %0d", antenna));
+      return;
+    end
+    pending_grid[antenna][pending_tail[antenna] % QUEUE_DEPTH] = grid;
+    pending_serial[antenna][pending_tail[antenna] % QUEUE_DEPTH] = serial;
+    pending_due[antenna][pending_tail[antenna] % QUEUE_DEPTH] = due;
+    pending_tail[antenna]++;
+  endfunction
+
+  function automatic void start_pass(input int antenna, input int from_pass);
+    int pass;
+    pass = from_pass;
+    while (pass < passes && !plan[antenna][pass]) pass++;
+    if (pass >= passes) begin
+      drive_mode[antenna] = MODE_OFF;
+      return;
+    end
+    drive_mode[antenna] = MODE_STREAM;
+    drive_pass[antenna] = pass;
+    drive_line[antenna] = 0;
+    drive_beat[antenna] = 0;
+    drive_state[antenna] = initial_tone_state(antenna);
+    beat_loaded[antenna] = 1'b0;
+  endfunction
+
+  function automatic void load_stream_beat(input int antenna);
+    logic [31:0] line;
+    line = stim_mem[drive_line[antenna]];
+    for (int t = 0; t < 8; t++) begin
+      drive_state[antenna] = xorshift(drive_state[antenna]);
+      case (line[31:28])
+        4'd0: beat_data[antenna][32*t +: 32] = drive_state[antenna];
+        4'd1: beat_data[antenna][32*t +: 32] = {16'h8001, 16'h7FFF};
+        default: beat_data[antenna][32*t +: 32] = 32'd0;
+      endcase
+    end
+    beat_first[antenna] = line[27] && drive_beat[antenna] == 0;
+    beat_last[antenna] = line[26] && drive_beat[antenna] == line_beats[drive_line[antenna]] - 1;
+    beat_loaded[antenna] = 1'b1;
+  endfunction
+
+  function automatic void take_beat(input int antenna);
+    int line;
+    int resource;
+    int serial;
+    longint due;
+    last_progress = core_cycles;
+    case (drive_mode[antenna])
+      MODE_STREAM: begin
+        line = drive_line[antenna];
+        if (drive_beat[antenna] == 0 && stim_mem[line][25]) begin
+          resource = line_resource[line];
+          serial = drive_pass[antenna] * resource_count + resource;
+          due = stream_taken[antenna]
+              + (line_offset[resource_last_line[resource]] - line_offset[line])
+              + ((line_beats[resource_last_line[resource]] < resource_beats(serial_base + serial))
+                 ? line_beats[resource_last_line[resource]] : resource_beats(serial_base + serial));
+          push_pending(antenna, resource, serial, due);
+          if (first_in[serial] < 0) first_in[serial] = core_cycles;
+        end
+        stream_taken[antenna]++;
+        beat_loaded[antenna] = 1'b0;
+        drive_beat[antenna]++;
+        if (drive_beat[antenna] == line_beats[line]) begin
+          drive_beat[antenna] = 0;
+          drive_line[antenna]++;
+          if (drive_line[antenna] == stim_count) start_pass(antenna, drive_pass[antenna] + 1);
+        end
+      end
+      MODE_TAIL: begin
+        beat_loaded[antenna] = 1'b0;
+        tail_left[antenna]--;
+        if (tail_left[antenna] <= 0) start_pass(antenna, 0);
+      end
+      default: begin
+        fail($sformatf("tone%0d beat taken while the antenna is disabled", antenna));
+      end
+    endcase
+  endfunction
+
+  function automatic void check_estimate(input int antenna);
+    bit valid;
+    bit taken;
+    logic [256:0] beat;
+    logic [259:0] expected;
+    int head;
+    int grid;
+    int serial;
+    valid = (est_valid[antenna] === 1'b1);
+    beat = {est_last[antenna], est_data[antenna]};
+    taken = 1'b0;
+
+    if (last_valid[antenna] && !last_taken[antenna]) begin
+      if (!valid) begin
+        fail($sformatf("est%0d_valid dropped before the beat was taken", antenna));
+      end else if (beat !== last_beat[antenna]) begin
+        fail($sformatf("est%0d beat changed before it was taken", antenna));
+      end
+    end
+
+    if (valid) begin
+      head = pending_head[antenna] % QUEUE_DEPTH;
+      if (pending_head[antenna] == pending_tail[antenna]) begin
+        fail($sformatf("est%0d_valid with no grid due", antenna));
+      end else if (stream_taken[antenna] < pending_due[antenna][head]) begin
+        fail($sformatf("est%0d_valid before the resource's input was complete (%0d of %0d beats)", antenna, stream_taken[antenna], pending_due[antenna][head]));
+      end else if (est_ready[antenna]) begin
+        taken = 1'b1;
+        grid = pending_grid[antenna][head];
+        serial = pending_serial[antenna][head];
+        expected = est_mem[antenna][grid_start[antenna][grid] + out_index[antenna]];
+        beats_checked++;
+        last_progress = core_cycles;
+        if ({3'b000, beat} !== expected) begin
+          fail($sformatf("est%0d resource %0d beat %0d: got last %b data %h, expected last %b data %h",
+                         antenna, serial, out_index[antenna], beat[256], beat[255:0], expected[256], expected[255:0]));
+        end
+        out_index[antenna]++;
+        if (out_index[antenna] >= grid_length[antenna][grid]) begin
+          out_index[antenna] = 0;
+          pending_head[antenna]++;
+          grids_checked++;
+          last_out[serial] = core_cycles;
+        end
+      end
+    end
+
+    last_valid[antenna] = valid;
+    last_taken[antenna] = taken;
+    last_beat[antenna] = beat;
+  endfunction
+
+  function automatic void core_cycle(
+    output logic [ANTENNAS-1:0][255:0] next_data,
+    output logic [ANTENNAS-1:0] next_valid,
+    output logic [ANTENNAS-1:0] next_first,
+    output logic [ANTENNAS-1:0] next_last,
+    output logic [ANTENNAS-1:0] next_ready
+  );
+    core_cycles++;
+
+    // Track the core reset
+    if (!rst_core_n) begin
+      core_reset_age++;
+      if (core_reset_age >= CORE_RESET_MIN) core_reset_done = 1'b1;
+      core_since_release = 0;
+    end else begin
+      if (core_reset_age > 0) core_release_cycle = core_cycles;
+      core_reset_age = 0;
+      if (core_since_release < 1000000) core_since_release++;
+    end
+
+    // Check control outputs once reset has acted
+    if (core_reset_done) begin
+      if (($isunknown(tone_ready) || $isunknown(est_valid) || $isunknown(est_last)) && !unknown_reported) begin
+        unknown_reported = 1'b1;
+        fail($sformatf("unknown control output: ready %b valid %b last %b", tone_ready, est_valid, est_last));
+      end
+      if (!test_mode && scan_out !== 36'd0) begin
+        fail($sformatf("scan_out is %h in functional use", scan_out));
+      end
+      if (!rst_core_n && core_reset_age > RESET_DROP_CYCLES && (tone_ready !== '0 || est_valid !== '0)) begin
+        fail($sformatf("ready %b valid %b during the core reset", tone_ready, est_valid));
+      end
+      if (rst_core_n && core_since_release <= SWEEP_CYCLES && tone_ready !== '0) begin
+        fail($sformatf("toneN_ready %b %0d cycles after the core reset, before the bank sweep ended", tone_ready, core_since_release));
+      end
+    end
+
+    // Check ready after a core reset
+    if (rst_core_n && (tone_ready & tone_valid) != '0 && ready_seen == '0)
+      $display("[%0t] toneN_ready %b rose %0d cycles after the core reset", $time, tone_ready, core_since_release);
+    if (rst_core_n) ready_seen |= tone_ready & tone_valid;
+    // An output that changes on edge N is first sampled before edge N + 1.
+    if (ready_check_armed && rst_core_n && core_since_release == READY_LIMIT + 1) begin
+      ready_check_armed = 1'b0;
+      if ((ready_seen & ready_expected) != ready_expected) begin
+        fail($sformatf("toneN_ready %b not raised within %0d cycles of the core reset (expected %b)", ready_seen, READY_LIMIT, ready_expected));
+      end
+    end
+
+    // Take tone beats
+    for (int a = 0; a < ANTENNAS; a++) begin
+      bit ready;
+      ready = (tone_ready[a] === 1'b1) && core_reset_done;
+      if (rst_core_n && ready && (disabled_window[a] || drive_mode[a] == MODE_JUNK)) begin
+        fail($sformatf("tone%0d_ready on a disabled antenna", a));
+      end
+      if (rst_core_n && ready && tone_valid[a]) take_beat(a);
+    end
+
+    // Check estimate beats
+    for (int a = 0; a < ANTENNAS; a++) begin
+      if (!rst_core_n || !core_reset_done) begin
+        last_valid[a] = 1'b0;
+        last_taken[a] = 1'b0;
+      end else begin
+        check_estimate(a);
+      end
+    end
+
+    // Flag stalled traffic
+    if (traffic_on && !stalled && core_cycles - last_progress > STALL_LIMIT) begin
+      fail($sformatf("no beat moved for %0d cycles", STALL_LIMIT));
+      stalled = 1'b1;
+    end
+
+    // Choose the next tone beats
+    for (int a = 0; a < ANTENNAS; a++) begin
+      next_valid[a] = 1'b0;
+      next_first[a] = 1'b0;
+      next_last[a] = 1'b0;
+      next_data[a] = tone_data[a];
+      case (drive_mode[a])
+        MODE_JUNK: begin
+          next_valid[a] = 1'b1;
+          next_first[a] = 1'b1;
+          next_last[a] = 1'b1;
+          next_data[a] = {8{32'h5A5A_0000 | 32'(a)}};
+        end
+        MODE_TAIL: begin
+          if (!beat_loaded[a]) begin
+            for (int t = 0; t < 8; t++) beat_data[a][32*t +: 32] = next_random();
+            beat_first[a] = 1'b0;
+            beat_last[a] = (tail_left[a] == 1);
+            beat_loaded[a] = 1'b1;
+          end
+          next_valid[a] = 1'b1;
+          next_first[a] = beat_first[a];
+          next_last[a] = beat_last[a];
+          next_data[a] = beat_data[a];
+        end
+        MODE_STREAM: begin
+          if (!beat_loaded[a] && hold_pass == drive_pass[a] && drive_line[a] == 0 && drive_beat[a] == 1) begin
+            next_valid[a] = 1'b0;
+          end else if (!beat_loaded[a] && gap_left[a] > 0) begin
+            gap_left[a]--;
+          end else if (!beat_loaded[a] && random_below(100) < gap_percent) begin
+            gap_left[a] = (random_below(10) == 0) ? random_below(30) : 0;
+          end else begin
+            if (!beat_loaded[a]) load_stream_beat(a);
+            next_valid[a] = 1'b1;
+            next_first[a] = beat_first[a];
+            next_last[a] = beat_last[a];
+            next_data[a] = beat_data[a];
+          end
+        end
+        default: ;
+      endcase
+    end
+
+    // Choose the next estimate ready
+    for (int a = 0; a < ANTENNAS; a++) begin
+      if (!rst_core_n) next_ready[a] = 1'b0;
+      else if (drop_left[a] > 0) begin
+        drop_left[a]--;
+        next_ready[a] = 1'b0;
+      end else if (random_below(100) < drop_percent) begin
+        drop_left[a] = (random_below(8) == 0) ? random_below(40) : 0;
+        next_ready[a] = 1'b0;
+      end else next_ready[a] = 1'b1;
+    end
+  endfunction
+
+  task automatic core_clock();
+    logic [ANTENNAS-1:0][255:0] next_data;
+    logic [ANTENNAS-1:0] next_valid;
+    logic [ANTENNAS-1:0] next_first;
+    logic [ANTENNAS-1:0] next_last;
+    logic [ANTENNAS-1:0] next_ready;
+    next_data = '0;
+    next_valid = '0;
+    next_first = '0;
+    next_last = '0;
+    next_ready = '0;
+    forever begin
+      clk_core = 1'b1;
+      #(DRIVE_NS);
+      tone_data = next_data;
+      tone_valid = next_valid;
+      tone_first = next_first;
+      tone_last = next_last;
+      est_ready = next_ready;
+      #(core_high_ns - DRIVE_NS);
+      clk_core = 1'b0;
+      #(core_low_ns - SAMPLE_NS);
+      core_cycle(next_data, next_valid, next_first, next_last, next_ready);
+      #(SAMPLE_NS);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register clock and port monitor
+
+  function automatic void reg_monitor();
+    bit ack;
+    bit request;
+    reg_cycles++;
+    if (!rst_reg_n) begin
+      reg_reset_age++;
+      if (reg_reset_age >= REG_RESET_MIN) reg_reset_done = 1'b1;
+      reg_since_release = 0;
+    end else begin
+      reg_reset_age = 0;
+      if (reg_since_release < 1000000) reg_since_release++;
+    end
+
+    ack = (reg_ack === 1'b1);
+    request = reg_req;
+    if (request && !previous_req) acks_in_request = 0;
+    if (reg_reset_done) begin
+      if ($isunknown(reg_ack) && !unknown_reported) begin
+        unknown_reported = 1'b1;
+        fail("reg_ack is unknown");
+      end
+      if (!rst_reg_n && reg_reset_age >= REG_RESET_MIN - 2 && ack)
+        fail($sformatf("reg_ack still 1 in clk_reg cycle %0d of the register reset", reg_reset_age));
+      if (rst_reg_n && reg_since_release > 1) begin
+        if (ack && !previous_ack && !request) fail("reg_ack raised without a request");
+        if (ack && previous_ack && reg_rdata !== previous_rdata)
+          fail($sformatf("reg_rdata changed from %h to %h while reg_ack was 1", previous_rdata, reg_rdata));
+        if (!ack && previous_ack && request && previous_req) fail("reg_ack dropped while the request was held");
+        if (ack && !previous_ack) begin
+          acks_in_request++;
+          if (acks_in_request > 1) fail("second acknowledge for one request");
+        end
+      end
+    end
+    previous_ack = ack;
+    previous_req = request;
+    previous_rdata = reg_rdata;
+  endfunction
+
+  task automatic reg_clock();
+    #(reg_phase_ns);
+    forever begin
+      clk_reg = 1'b1;
+      #(REG_PERIOD_NS / 2.0);
+      clk_reg = 1'b0;
+      #(REG_PERIOD_NS / 2.0 - REG_SAMPLE_NS);
+      reg_monitor();
+      #(REG_SAMPLE_NS);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register host
+
+  longint access_start_cycle = 0;
+  longint access_ack_cycle = 0;
+
+  task automatic reg_sample_point();
+    @(negedge clk_reg);
+    #(REG_PERIOD_NS / 2.0 - REG_SAMPLE_NS - 0.1);
+  endtask
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit done, input int limit = REG_TIMEOUT);
+    int waited;
+    done = 1'b0;
+    rdata = '0;
+
+    // Raise the request
+    @(posedge clk_reg);
+    #(REG_DRIVE_NS);
+    if (!rst_reg_n) return;
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : next_random();
+    access_start_cycle = core_cycles;
+
+    // Wait for the acknowledge
+    waited = 0;
+    forever begin
+      reg_sample_point();
+      if (!rst_reg_n) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1) break;
+      waited++;
+      if (waited > limit) begin
+        if (write) fail($sformatf("no acknowledge for the write to %h", address));
+        else fail($sformatf("no acknowledge for the read of %h", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    rdata = reg_rdata;
+    access_ack_cycle = core_cycles;
+
+    // Drop the request and wait for the acknowledge to fall
+    @(posedge clk_reg);
+    #(REG_DRIVE_NS);
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    done = 1'b1;
+    waited = 0;
+    forever begin
+      reg_sample_point();
+      if (!rst_reg_n || reg_ack === 1'b0) break;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("reg_ack stays 1 after the request for %h fell", address));
+        break;
+      end
+    end
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data, input int limit = REG_TIMEOUT);
+    logic [31:0] unused;
+    bit done;
+    reg_access(1'b1, address, data, unused, done, limit);
+    if (!done) fail($sformatf("write of %h to %h not completed", data, address));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data, input int limit = REG_TIMEOUT);
+    bit done;
+    reg_access(1'b0, address, 32'd0, data, done, limit);
+    if (!done) fail($sformatf("read of %h not completed", address));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read %h from %h, expected %h (mask %h)", what, data, address, expected, mask));
+  endtask
+
+  function automatic logic [15:0] cfg_address(input int resource, input int word);
+    return ADDR_CFG + 16'(32 * resource + 4 * word);
+  endfunction
+
+  function automatic logic [15:0] rec_address(input int record, input int word);
+    return ADDR_REC + 16'(8 * record + 4 * word);
+  endfunction
+
+  function automatic logic [31:0] cfg_mask(input int word);
+    case (word)
+      0: return 32'h03FF_FF7F;
+      1: return 32'h7FFF_FFFF;
+      2: return 32'h07FF_FFFF;
+      3, 4, 5: return 32'h00FF_FFFF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  function automatic void clear_grids();
+    for (int a = 0; a < ANTENNAS; a++) begin
+      pending_head[a] = 0;
+      pending_tail[a] = 0;
+      out_index[a] = 0;
+      last_valid[a] = 1'b0;
+      last_taken[a] = 1'b0;
+      stream_taken[a] = 0;
+    end
+    for (int k = 0; k < MAX_SERIALS; k++) begin
+      first_in[k] = -1;
+      last_out[k] = -1;
+    end
+  endfunction
+
+  // Drivers finish the interrupted symbol, or send two beats, without toneN_first.
+  function automatic void traffic_abort();
+    for (int a = 0; a < ANTENNAS; a++) begin
+      if (drive_mode[a] == MODE_STREAM) begin
+        tail_left[a] = drive_beat[a] > 0 ? line_beats[drive_line[a]] - drive_beat[a] : 2;
+        drive_mode[a] = MODE_TAIL;
+        beat_loaded[a] = 1'b0;
+      end
+      disabled_window[a] = 1'b0;
+    end
+    hold_pass = -1;
+    clear_grids();
+    expected_records = 0;
+    resources_fed = 0;
+    ready_seen = '0;
+    ready_check_armed = 1'b0;
+  endfunction
+
+  task automatic core_reset_pulse(input int cycles);
+    real phase;
+    phase = 0.08 + 0.001 * random_below(500);
+    @(posedge clk_core);
+    #(phase);
+    rst_core_n = 1'b0;
+    traffic_abort();
+    repeat (cycles) @(posedge clk_core);
+    #(phase);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(input int cycles);
+    real phase;
+    phase = 0.2 + 0.001 * random_below(4000);
+    @(posedge clk_reg);
+    #(phase);
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    repeat (cycles) @(posedge clk_reg);
+    #(phase);
+    rst_reg_n = 1'b1;
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // Reads whose whole transfer lies inside the sweep must see ready 0, and
+  // reads raised after the ready limit must see 1.
+  task automatic wait_sweep_ready();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      reg_read(ADDR_STATUS, status, 400);
+      polls++;
+      if (access_ack_cycle - core_release_cycle < SWEEP_CYCLES && status[1] !== 1'b0)
+        fail($sformatf("STATUS.ready %b only %0d cycles after the core reset", status[1], access_ack_cycle - core_release_cycle));
+      if (access_start_cycle - core_release_cycle > READY_LIMIT && status[1] !== 1'b1)
+        fail($sformatf("STATUS.ready still 0 %0d cycles after the core reset", access_start_cycle - core_release_cycle));
+      if (status[1] === 1'b1 || polls > 50) break;
+    end
+    if (status[1] !== 1'b1) fail("STATUS.ready never rose");
+  endtask
+
+  task automatic power_on(input bit random_start, input bit bist_mode);
+    if (random_start) begin
+      int delay;
+      rst_core_n = 1'b1;
+      rst_reg_n = 1'b1;
+      delay = 20 + random_below(400);
+      $display("[%0t] running %0d cycles from the random start state", $time, delay);
+      wait_core(delay);
+      fork
+        core_reset_pulse(CORE_RESET_MIN);
+        reg_reset_pulse(REG_RESET_MIN);
+      join
+    end else begin
+      rst_core_n = 1'b0;
+      rst_reg_n = 1'b0;
+      wait_core(4);
+      mbist_en = bist_mode;
+      fork
+        begin
+          wait_core(20);
+          #(0.13);
+          rst_core_n = 1'b1;
+        end
+        begin
+          repeat (10) @(posedge clk_reg);
+          #(0.71);
+          rst_reg_n = 1'b1;
+        end
+      join
+    end
+    $display("[%0t] resets released", $time);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Traffic
+
+  function automatic logic [63:0] record_for(input int local_serial);
+    logic [63:0] record;
+    int serial;
+    serial = serial_base + local_serial;
+    record = rec_mem[local_serial % resource_count];
+    record[7:0] = sequence_resource[serial][7:0];
+    record[23:8] = sequence_occasion[serial][15:0];
+    return record;
+  endfunction
+
+  function automatic void traffic_begin(input int pass_count);
+    passes = pass_count;
+    serial_base = resources_fed;
+    clear_grids();
+    for (int k = 0; k < pass_count * resource_count; k++) begin
+      if (expected_records >= MAX_RECORDS) fail("more records than the bench reads back");
+      else expected_record[expected_records++] = record_for(k);
+    end
+    resources_fed += pass_count * resource_count;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      gap_left[a] = 0;
+      drop_left[a] = 0;
+      if (plan[a] == '0) drive_mode[a] = MODE_JUNK;
+      else if (drive_mode[a] != MODE_TAIL) start_pass(a, 0);
+    end
+    traffic_on = 1'b1;
+    stalled = 1'b0;
+    last_progress = core_cycles;
+  endfunction
+
+  function automatic void plan_case_antennas();
+    for (int a = 0; a < ANTENNAS; a++) plan[a] = (case_ctrl[0] && case_ctrl[4 + a]) ? 1 : 0;
+  endfunction
+
+  function automatic bit traffic_done();
+    for (int a = 0; a < ANTENNAS; a++) begin
+      if (drive_mode[a] == MODE_STREAM || drive_mode[a] == MODE_TAIL) return 1'b0;
+      if (pending_head[a] != pending_tail[a]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_traffic();
+    longint start;
+    start = core_cycles;
+    while (!traffic_done() && !stalled) @(posedge clk_core);
+    traffic_on = 1'b0;
+    $display("[%0t] traffic done after %0d cycles: %0d grids, %0d beats checked",
+             $time, core_cycles - start, grids_checked, beats_checked);
+  endtask
+
+  task automatic wait_taken(input int antenna, input longint beats);
+    while (stream_taken[antenna] < beats && !stalled) @(posedge clk_core);
+  endtask
+
+  task automatic wait_held(input int pass);
+    bit held;
+    do begin
+      @(posedge clk_core);
+      held = 1'b1;
+      for (int a = 0; a < ANTENNAS; a++)
+        if (plan[a][pass] && !(drive_mode[a] == MODE_STREAM && drive_pass[a] == pass &&
+                               drive_line[a] == 0 && drive_beat[a] == 1 && !beat_loaded[a]))
+          held = 1'b0;
+    end while (!held && !stalled);
+  endtask
+
+  task automatic apply_case_registers(input logic [31:0] ctrl);
+    for (int i = 0; i < regs_count - 1; i++) reg_write(regs_mem[i][47:32], regs_mem[i][31:0]);
+    reg_write(ADDR_CTRL, ctrl);
+  endtask
+
+  function automatic int first_planned_antenna();
+    for (int a = 0; a < ANTENNAS; a++) if (plan[a] != '0) return a;
+    return 0;
+  endfunction
+
+  // Records, occasion count and error flags after the traffic has settled.
+  task automatic check_results(input logic [31:0] ctrl);
+    logic [31:0] word0;
+    logic [31:0] word1;
+    logic [11:0] flags;
+    flags = '0;
+    reg_expect(ADDR_REC_PTR, 32'(expected_records % 256), 32'hFFFF_FFFF, "REC_PTR");
+    for (int j = 0; j < expected_records; j++) begin
+      reg_read(rec_address(j, 0), word0);
+      reg_read(rec_address(j, 1), word1);
+      if (word0 !== expected_record[j][31:0] || (word1 & 32'hFFF0_000F) !== (expected_record[j][63:32] & 32'hFFF0_000F))
+        fail($sformatf("record %0d is %h %h, expected %h %h (cycle field masked)",
+                       j, word1, word0, expected_record[j][63:32], expected_record[j][31:0]));
+      flags |= {expected_record[j][35:32], expected_record[j][31:28], expected_record[j][27:24]};
+    end
+    if (!ctrl[0]) reg_expect(ADDR_OCC_COUNT, 32'd0, 32'hFFFF_FFFF, "OCC_COUNT with run 0");
+    else if (resources_fed < sequence_count)
+      reg_expect(ADDR_OCC_COUNT, 32'(sequence_occasion[resources_fed]), 32'hFFFF_FFFF, "OCC_COUNT");
+    reg_expect(ADDR_ERR, 32'(flags), 32'hFFFF_FFFF, "ERR");
+    reg_expect(ADDR_STATUS, 32'h2 | bist_status_bits, ctrl[0] ? 32'hFFFF_FFFE : 32'hFFFF_FFFF, "STATUS");
+  endtask
+
+  // One bit, a zero and then all ones, against the sticky flags.
+  task automatic check_error_clear();
+    logic [31:0] flags;
+    logic [31:0] lowest;
+    reg_read(ADDR_ERR, flags);
+    if (flags == 32'd0) return;
+    lowest = flags & (~flags + 32'd1);
+    $display("[%0t] clearing ERR %h bit by bit", $time, flags);
+    reg_write(ADDR_ERR, lowest);
+    reg_expect(ADDR_ERR, flags & ~lowest, 32'hFFFF_FFFF, "ERR after clearing one bit");
+    reg_write(ADDR_ERR, 32'd0);
+    reg_expect(ADDR_ERR, flags & ~lowest, 32'hFFFF_FFFF, "ERR after writing 0");
+    reg_write(ADDR_ERR, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ERR, 32'd0, 32'hFFFF_FFFF, "ERR after writing ones");
+  endtask
+
+  task automatic report_resource_cycles(input bit figure);
+    longint worst;
+    worst = 0;
+    for (int k = 0; k < passes * resource_count && k < MAX_SERIALS; k++) begin
+      longint cycles;
+      if (first_in[k] < 0 || last_out[k] < 0) begin
+        fail($sformatf("resource %0d has no input or output time", k));
+        continue;
+      end
+      cycles = last_out[k] - first_in[k] + 1;
+      $display("[%0t] resource %0d: %0d cycles from first input beat to last output beat (limit %0d)",
+               $time, k, cycles, resource_limit(serial_base + k));
+      if (figure && cycles > resource_limit(serial_base + k))
+        fail($sformatf("resource %0d took %0d cycles, over the limit of %0d", k, cycles, resource_limit(serial_base + k)));
+      if (cycles > worst) worst = cycles;
+    end
+    if (figure) $display("FIGURE resource_cycles %0d", worst);
+  endtask
+
+  // A case from tests/cases, with the bench's own stalls.
+  task automatic run_case(input string name, input int input_gaps, input int output_drops, input bit figure);
+    bit ok;
+    load_case(name, ok);
+    if (!ok) return;
+    plan_case_antennas();
+    gap_percent = input_gaps;
+    drop_percent = output_drops;
+    reg_expect(ADDR_ERR, 32'd0, 32'hFFFF_FFFF, "ERR before traffic");
+    traffic_begin(1);
+    apply_case_registers(case_ctrl);
+    $display("[%0t] case %s running", $time, name);
+    wait_traffic();
+    wait_core(resource_count == 0 ? 4000 : 300);
+    check_results(case_ctrl);
+    if (resource_count > 0) report_resource_cycles(figure);
+    check_error_clear();
+    gap_percent = 0;
+    drop_percent = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register map
+
+  task automatic test_register_map();
+    logic [15:0] unmapped [9];
+    logic [15:0] read_only [9];
+    logic [31:0] snapshot [9];
+    int order [8];
+    int resources [3];
+    logic [31:0] pattern;
+    $display("[%0t] register map", $time);
+
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(ADDR_ID | 16'h3, ID_VALUE, 32'hFFFF_FFFF, "ID with address bits 1:0 set");
+    reg_expect(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF, "CTRL after reset");
+    reg_expect(ADDR_NUM_RES, 32'd0, 32'hFFFF_FFFF, "NUM_RES after reset");
+    reg_expect(ADDR_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS after reset");
+    reg_expect(ADDR_OCC_COUNT, 32'd0, 32'hFFFF_FFFF, "OCC_COUNT after reset");
+    reg_expect(ADDR_REC_PTR, 32'd0, 32'hFFFF_FFFF, "REC_PTR after reset");
+    reg_expect(ADDR_ERR, 32'd0, 32'hFFFF_FFFF, "ERR after reset");
+    reg_expect(ADDR_BIST_CTRL, 32'd0, 32'hFFFF_FFFF, "BIST_CTRL reads 0");
+    reg_expect(ADDR_BIST_STATUS, 32'd0, 32'hFFFF_FFFF, "BIST_STATUS after reset");
+    for (int n = 0; n < ANTENNAS; n++)
+      reg_expect(ADDR_BIST_BANK + 16'(4 * n), 32'd0, 32'hFFFF_FFFF, $sformatf("BIST_BANK%0d after reset", n));
+
+    // Read unmapped addresses
+    unmapped = '{16'h001C, 16'h0038, 16'h003C, 16'h0100, 16'h0FFC, 16'h2800, 16'h3000, 16'h8000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'd0, 32'hFFFF_FFFF, "unmapped address");
+    end
+
+    // Write read-only registers
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_OCC_COUNT, ADDR_REC_PTR, ADDR_BIST_STATUS,
+                  ADDR_BIST_BANK, ADDR_BIST_BANK + 16'd4, ADDR_BIST_BANK + 16'd8, ADDR_BIST_BANK + 16'd12};
+    foreach (read_only[i]) reg_read(read_only[i], snapshot[i]);
+    foreach (read_only[i]) reg_write(read_only[i], ~snapshot[i]);
+    foreach (read_only[i]) reg_expect(read_only[i], snapshot[i], 32'hFFFF_FFFF, "read-only register after a write");
+
+    // Write fields and the zeros around them
+    reg_write(ADDR_NUM_RES, 32'hFFFF_FF80);
+    reg_expect(ADDR_NUM_RES, 32'h80, 32'hFFFF_FFFF, "NUM_RES");
+    reg_write(ADDR_NUM_RES, 32'h55);
+    reg_expect(ADDR_NUM_RES, 32'h55, 32'hFFFF_FFFF, "NUM_RES");
+    reg_write(ADDR_CTRL, 32'hFFFF_FF0E);
+    reg_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL with only unlisted bits written");
+    reg_write(ADDR_CTRL, 32'hFFFF_FFF0);
+    reg_expect(ADDR_CTRL, 32'hF0, 32'hFFFF_FFFF, "CTRL.ant_en");
+    reg_write(ADDR_CTRL, 32'h50);
+    reg_expect(ADDR_CTRL, 32'h50, 32'hFFFF_FFFF, "CTRL.ant_en");
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_NUM_RES, 32'h0);
+    reg_write(ADDR_ERR, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ERR, 32'd0, 32'hFFFF_FFFF, "ERR with nothing to clear");
+
+    // Start BIST in functional mode
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    wait_core(200);
+    reg_expect(ADDR_BIST_STATUS, 32'd0, 32'hFFFF_FFFF, "BIST_STATUS after a start in functional mode");
+    reg_expect(ADDR_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS after a start in functional mode");
+
+    // Write the words of one entry out of order
+    order = '{5, 2, 7, 0, 3, 6, 1, 4};
+    resources = '{83, 84, 127};
+    foreach (resources[r])
+      foreach (order[i]) reg_write(cfg_address(resources[r], order[i]), cfg_pattern(resources[r], order[i]));
+    foreach (resources[r])
+      for (int w = 0; w < 8; w++)
+        reg_expect(cfg_address(resources[r], w), cfg_pattern(resources[r], w), cfg_mask(w),
+                   $sformatf("CFG resource %0d word %0d", resources[r], w));
+    for (int w = 0; w < 8; w += 3) begin
+      pattern = ~cfg_pattern(83, w);
+      reg_write(cfg_address(83, w), pattern);
+      for (int v = 0; v < 8; v++)
+        reg_expect(cfg_address(83, v), v <= w && v % 3 == 0 ? ~cfg_pattern(83, v) : cfg_pattern(83, v), cfg_mask(v),
+                   $sformatf("CFG resource 83 word %0d after rewriting word %0d", v, w));
+    end
+    for (int w = 0; w < 8; w++) reg_write(cfg_address(83, w), cfg_pattern(83, w));
+    for (int w = 0; w < 8; w++)
+      reg_expect(cfg_address(84, w), cfg_pattern(84, w), cfg_mask(w), "CFG resource 84 beside a rewritten entry");
+  endtask
+
+  function automatic logic [31:0] cfg_pattern(input int resource, input int word);
+    return 32'h9E37_79B9 * 32'(resource * 8 + word + 1) ^ 32'h0F0F_3C3C;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Register transfers against resets
+
+  // The core reset falls on every clk_core cycle of a read and of a write.
+  task automatic sweep_core_reset();
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit done;
+    address = cfg_address(83, 6);
+    $display("[%0t] core reset swept over register transfers", $time);
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 0; offset <= 84; offset++) begin
+        value = write ? 32'hC0DE_0000 + 32'(offset) : cfg_pattern(83, 6);
+        fork
+          reg_access(write[0], address, value, data, done, 400);
+          begin
+            wait (reg_req === 1'b1);
+            repeat (offset) @(posedge clk_core);
+            core_reset_pulse(CORE_RESET_MIN);
+          end
+        join
+        if (!done) fail($sformatf("transfer lost to a core reset at offset %0d", offset));
+        else if (!write && data !== value)
+          fail($sformatf("read returned %h with a core reset at offset %0d, expected %h", data, offset, value));
+        if (write) reg_expect(address, value, 32'hFFFF_FFFF, $sformatf("write with a core reset at offset %0d", offset));
+      end
+      reg_write(address, cfg_pattern(83, 6));
+    end
+  endtask
+
+  // The register reset falls on every clk_reg cycle of a transfer, and the
+  // next access is raised in the first cycle after it.
+  task automatic sweep_register_reset();
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] old;
+    bit done;
+    address = cfg_address(83, 6);
+    $display("[%0t] register reset swept over register transfers", $time);
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 0; offset <= 12; offset++) begin
+        old = write ? 32'hFACE_0000 + 32'(offset) : cfg_pattern(83, 6);
+        value = write ? 32'hBEEF_0000 + 32'(offset) : old;
+        reg_write(address, old);
+        fork
+          reg_access(write[0], address, value, data, done);
+          begin
+            wait (reg_req === 1'b1);
+            repeat (offset) @(posedge clk_reg);
+            reg_reset_pulse(REG_RESET_MIN);
+          end
+        join
+        if (done && !write && data !== value)
+          fail($sformatf("read returned %h with a register reset at offset %0d", data, offset));
+        reg_read(address, data);
+        if (data !== old && data !== value)
+          fail($sformatf("after a register reset at offset %0d the word is %h, neither %h nor %h", offset, data, old, value));
+        if (done && data !== value)
+          fail($sformatf("acknowledged write lost to a register reset at offset %0d", offset));
+      end
+      reg_write(address, cfg_pattern(83, 6));
+      reg_expect(address, cfg_pattern(83, 6), 32'hFFFF_FFFF, "write after the register reset sweep");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Antennas enabled and disabled between resources
+
+  task automatic test_antenna_switch();
+    bit ok;
+    logic [3:0] enabled;
+    int first;
+    int last;
+    load_case("small", ok);
+    if (!ok) return;
+    enabled = case_ctrl[7:4];
+    first = -1;
+    last = -1;
+    for (int a = 0; a < ANTENNAS; a++)
+      if (enabled[a]) begin
+        if (first < 0) first = a;
+        last = a;
+      end
+    if (first < 0 || first == last || resource_count != 1) begin
+      fail("the small case needs one resource on at least two antennas");
+      return;
+    end
+    $display("[%0t] antenna %0d joins after the first occasion and antenna %0d leaves for the second", $time, last, first);
+
+    // Plan three occasions of the same resource
+    for (int a = 0; a < ANTENNAS; a++) begin
+      plan[a] = '0;
+      if (enabled[a]) plan[a][2:0] = {1'b1, a != first, a != last};
+    end
+    hold_pass = 0;
+    disabled_window[last] = 1'b1;
+    traffic_begin(3);
+    apply_case_registers({case_ctrl[31:8], enabled & ~(4'(1) << last), case_ctrl[3:0]});
+
+    // Enable the late antenna while the first resource is held
+    wait_held(0);
+    $display("[%0t] first resource held, enabling antenna %0d", $time, last);
+    wait_core(60);
+    reg_write(ADDR_CTRL, {case_ctrl[31:8], enabled & ~(4'(1) << first), case_ctrl[3:0]});
+    wait_core(20);
+    disabled_window[last] = 1'b0;
+    hold_pass = 1;
+
+    // Bring the other antenna back while the second resource is held
+    wait_held(1);
+    $display("[%0t] second resource held, enabling antenna %0d", $time, first);
+    disabled_window[first] = 1'b1;
+    wait_core(60);
+    reg_write(ADDR_CTRL, case_ctrl);
+    wait_core(20);
+    disabled_window[first] = 1'b0;
+    hold_pass = -1;
+
+    wait_traffic();
+    wait_core(300);
+    check_results(case_ctrl);
+
+    // Write a record
+    begin
+      logic [31:0] word0;
+      logic [31:0] word1;
+      reg_read(rec_address(0, 0), word0);
+      reg_read(rec_address(0, 1), word1);
+      reg_write(rec_address(0, 0), ~word0);
+      reg_write(rec_address(0, 1), ~word1);
+      reg_expect(rec_address(0, 0), word0, 32'hFFFF_FFFF, "record word 0 after a write");
+      reg_expect(rec_address(0, 1), word1, 32'hFFFF_FFFF, "record word 1 after a write");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets in traffic
+
+  task automatic start_small_pass(input string what);
+    plan_case_antennas();
+    traffic_begin(1);
+    $display("[%0t] small case, %s", $time, what);
+  endtask
+
+  task automatic arm_ready_check();
+    if (access_ack_cycle - core_release_cycle <= READY_LIMIT - 20) begin
+      ready_expected = case_ctrl[7:4];
+      ready_check_armed = 1'b1;
+    end else begin
+      $display("[%0t] CTRL written %0d cycles after the core reset, ready limit not checked",
+               $time, access_ack_cycle - core_release_cycle);
+    end
+  endtask
+
+  task automatic test_resets();
+    bit ok;
+    logic [31:0] data;
+    int antenna;
+
+    // Both resets at their minimum length from a random state
+    power_on(1'b1, 1'b0);
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in the first cycle after the register reset");
+    wait_sweep_ready();
+    reg_expect(ADDR_REC_PTR, 32'd0, 32'hFFFF_FFFF, "REC_PTR after reset");
+    reg_expect(ADDR_OCC_COUNT, 32'd0, 32'hFFFF_FFFF, "OCC_COUNT after reset");
+    load_case("small", ok);
+    if (!ok) return;
+
+    // Register reset alone during traffic
+    start_small_pass("register reset in mid-traffic");
+    apply_case_registers(case_ctrl);
+    antenna = first_planned_antenna();
+    wait_taken(antenna, 12);
+    fork
+      reg_access(1'b0, ADDR_REC_PTR, 32'd0, data, ok);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (1 + random_below(6)) @(posedge clk_reg);
+        reg_reset_pulse(REG_RESET_MIN);
+      end
+    join
+    reg_expect(cfg_address(0, 0), table_word[0][0], 32'hFFFF_FFFF, "CFG in the first cycle after the register reset");
+    wait_traffic();
+    wait_core(300);
+    check_results(case_ctrl);
+
+    // Core reset alone during traffic, with a write raised inside it
+    start_small_pass("core reset in mid-resource");
+    wait_taken(antenna, 20);
+    fork
+      core_reset_pulse(CORE_RESET_MIN);
+      begin
+        wait (rst_core_n === 1'b0);
+        reg_write(ADDR_NUM_RES, case_num_res, 400);
+      end
+    join
+    start_small_pass("restarted at the occasion's first symbol");
+    reg_write(ADDR_CTRL, case_ctrl);
+    arm_ready_check();
+    wait_traffic();
+    wait_core(300);
+    check_results(case_ctrl);
+
+    // Both resets during traffic, then a write in the first register cycle
+    start_small_pass("both resets in mid-resource");
+    wait_taken(antenna, 25);
+    fork
+      core_reset_pulse(CORE_RESET_MIN);
+      reg_reset_pulse(REG_RESET_MIN);
+    join
+    reg_write(ADDR_NUM_RES, case_num_res);
+    start_small_pass("restarted after both resets");
+    reg_write(ADDR_CTRL, case_ctrl);
+    arm_ready_check();
+    wait_traffic();
+    wait_core(300);
+    check_results(case_ctrl);
+
+    // Core reset alone when idle, then a read in the first register cycle
+    core_reset_pulse(CORE_RESET_MIN);
+    reg_expect(cfg_address(0, 0), table_word[0][0], 32'hFFFF_FFFF, "CFG in the first cycle after the core reset");
+    wait_sweep_ready();
+    reg_expect(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF, "CTRL after the core reset");
+    reg_expect(ADDR_REC_PTR, 32'd0, 32'hFFFF_FFFF, "REC_PTR after the core reset");
+    reg_expect(ADDR_OCC_COUNT, 32'd0, 32'hFFFF_FFFF, "OCC_COUNT after the core reset");
+
+    // Register reset alone when idle, then a write in the first register cycle
+    reg_reset_pulse(REG_RESET_MIN);
+    reg_write(cfg_address(0, 6), 32'h600D_F00D);
+    reg_expect(cfg_address(0, 6), 32'h600D_F00D, 32'hFFFF_FFFF, "write in the first cycle after the register reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Memory BIST
+
+  task automatic parse_fault(input string name);
+    string text;
+    if (!$value$plusargs({name, "=%s"}, text)) return;
+    faults_present = 1'b1;
+    $display("[%0t] SRAM fault in every model whose path holds %s", $time, text);
+    if (has_text(text, "u_cfg_ram")) fault_cfg = 1'b1;
+    if (has_text(text, "u_rec_ram")) fault_rec = 1'b1;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      if (!has_text(text, $sformatf("u_ant%0d", a))) continue;
+      fault_partitions[a] = 1'b1;
+      if (!has_text(text, "g_bank[")) fault_banks[a] = '1;
+      for (int b = 0; b < 12; b++)
+        if (has_text(text, $sformatf("g_bank[%0d]", b))) fault_banks[a][b] = 1'b1;
+    end
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] status;
+    logic [31:0] expected;
+    int polls;
+    bit ok;
+    for (int a = 0; a < ANTENNAS; a++) fault_banks[a] = '0;
+    parse_fault("sram_fault_a");
+    parse_fault("sram_fault_b");
+    parse_fault("sram_fault_c");
+
+    power_on(1'b0, 1'b1);
+    wait_sweep_ready();
+    reg_expect(ADDR_BIST_STATUS, 32'd0, 32'hFFFF_FFFF, "BIST_STATUS before the start");
+
+    // Start, and look at the port while it runs
+    $display("[%0t] memory BIST started", $time);
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    reg_expect(ADDR_BIST_STATUS, 32'h2, 32'h3, "BIST_STATUS while running");
+    reg_expect(cfg_address(0, 0), 32'd0, 32'hFFFF_FFFF, "CFG read during BIST");
+    reg_expect(rec_address(0, 0), 32'd0, 32'hFFFF_FFFF, "REC read during BIST");
+    reg_write(cfg_address(1, 6), 32'hFFFF_FFFF);
+    polls = 0;
+    do begin
+      reg_read(ADDR_BIST_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 3000);
+    $display("[%0t] memory BIST done after %0d polls: BIST_STATUS %h", $time, polls, status);
+
+    // Results
+    expected = {24'd0, fault_rec, fault_cfg, fault_partitions, 2'b01};
+    reg_expect(ADDR_BIST_STATUS, expected, 32'hFFFF_FFFF, "BIST_STATUS");
+    for (int a = 0; a < ANTENNAS; a++)
+      reg_expect(ADDR_BIST_BANK + 16'(4 * a), {20'd0, fault_banks[a]}, 32'hFFFF_FFFF, $sformatf("BIST_BANK%0d", a));
+    bist_status_bits = {28'd0, expected[7:2] != 0, 3'b100};
+    reg_expect(ADDR_STATUS, 32'h2 | bist_status_bits, 32'hFFFF_FFFF, "STATUS after BIST");
+    if (faults_present) return;
+
+    // Table and records hold zeros after a clean BIST
+    for (int w = 0; w < 8; w++) reg_expect(cfg_address(0, w), 32'd0, 32'hFFFF_FFFF, "CFG after BIST");
+    reg_expect(cfg_address(1, 6), 32'd0, 32'hFFFF_FFFF, "CFG written during BIST");
+    reg_expect(cfg_address(127, 7), 32'd0, 32'hFFFF_FFFF, "CFG after BIST");
+    reg_expect(rec_address(0, 0), 32'd0, 32'hFFFF_FFFF, "REC after BIST");
+    reg_expect(rec_address(255, 1), 32'd0, 32'hFFFF_FFFF, "REC after BIST");
+
+    // Traffic straight after BIST finds the banks cleared
+    load_case("small", ok);
+    if (!ok) return;
+    plan_case_antennas();
+    traffic_begin(1);
+    apply_case_registers(case_ctrl);
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    reg_expect(ADDR_BIST_STATUS, expected, 32'hFFFF_FFFF, "BIST_STATUS after a start with run set");
+    wait_traffic();
+    wait_core(300);
+    check_results(case_ctrl);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run selection
+
+  task automatic run_tests();
+    bit selected;
+    selected = 1'b0;
+    if (test_selected("resets")) begin
+      selected = 1'b1;
+      test_resets();
+    end
+    if (test_selected("bist")) begin
+      selected = 1'b1;
+      test_bist();
+    end
+    if (!selected) begin
+      power_on(1'b0, 1'b0);
+      wait_sweep_ready();
+    end
+    if (test_selected("regs")) begin
+      selected = 1'b1;
+      test_register_map();
+      sweep_core_reset();
+      wait_sweep_ready();
+      sweep_register_reset();
+      test_antenna_switch();
+    end
+    foreach (case_names[i]) begin
+      if (!test_selected(case_names[i])) continue;
+      if (selected) begin
+        core_reset_pulse(24);
+        wait_sweep_ready();
+      end
+      selected = 1'b1;
+      run_case(case_names[i], case_names[i] == "stalls" ? 30 : 0, case_names[i] == "stalls" ? 30 : 0,
+               case_names[i] == "workload");
+    end
+    if (!selected) fail({"no known test in +test=", test_list});
+  endtask
+
+  initial begin
+    for (int a = 0; a < ANTENNAS; a++) begin
+      drive_mode[a] = MODE_OFF;
+      drive_pass[a] = 0;
+      drive_line[a] = 0;
+      drive_beat[a] = 0;
+      drive_state[a] = 32'd1;
+      beat_data[a] = '0;
+      beat_first[a] = 1'b0;
+      beat_last[a] = 1'b0;
+      beat_loaded[a] = 1'b0;
+      tail_left[a] = 0;
+      gap_left[a] = 0;
+      drop_left[a] = 0;
+      stream_taken[a] = 0;
+      disabled_window[a] = 1'b0;
+      plan[a] = '0;
+      fault_banks[a] = '0;
+      est_count[a] = 0;
+      grid_count[a] = 0;
+    end
+    clear_grids();
+
+    $timeformat(-9, 3, " ns", 0);
+
+    // Plusargs
+    if (!$value$plusargs("test=%s", test_list)) test_list = "";
+    if (!$value$plusargs("case_folder=%s", case_folder)) case_folder = "tests/cases";
+    if ($value$plusargs("seed=%d", seed)) random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 32'd0) random_state = 32'd1;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.709;
+    core_high_ns = $floor(core_period_ns * 1000.0 / 2.0) / 1000.0;
+    core_low_ns = core_period_ns - core_high_ns;
+    reg_phase_ns = 1.37 + 0.001 * random_below(3000);
+    $display("[%0t] test %s, seed %0d, clk_core %0.3f ns, clk_reg %0.1f ns from %0.3f ns",
+             $time, test_list, seed, core_period_ns, REG_PERIOD_NS, reg_phase_ns);
+
+    fork
+      core_clock();
+      reg_clock();
+    join_none
+
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail("watchdog: the run did not finish");
+        finish_run();
+      end
+    join_none
+
+    run_tests();
+    finish_run();
+  end
+
+endmodule

@@ -244,7 +244,7 @@ module egress (
         if (!rst_n) begin
             est_last <= 1'b0;
         end else begin
-            est_last <= head[256];
+            est_last <= pop & head[256];
         end
     end
 

@@ -1,0 +1,21 @@
+# Tool commands
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# Synthesis: $(SYNTH_RUN) TOP FILE_LIST SDC OUT_DIR
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# Print the cells, area and slack of a synthesis log
+SYNTH_SUMMARY = grep -h "FLOW-04[0-2]"
+
+# Layout: $(PNR_RUN) LOG SCRIPT
+PNR_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log
+
+# Layout settings that only this layout tool knows
+PNR_HOOK = tools/pnr_settings.tcl
+
+# Versions for the stamps
+TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) -version)

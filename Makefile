@@ -1,0 +1,155 @@
+# Vaduz-PRS build
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD := build
+
+include tools/tools.mk
+
+# Sources
+RTL_PARTITION ?= rtl/antenna/files.f
+RTL_TOP ?= rtl/files.f
+
+# Libraries
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS ?= RVT LVT SLVT
+cell_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+MACROS := fakeregfile_128x64 fakeram_256x128 fakeram_256x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export LIB_SS := $(call cell_libs,SS) $(MACRO_LIBS)
+export LIB_TT := $(call cell_libs,TT) $(MACRO_LIBS)
+export LIB_FF := $(call cell_libs,FF) $(MACRO_LIBS)
+
+VT_TAGS := $(patsubst %VT,%,$(VTS))
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export PLATFORM_DIR THREADS
+
+# Cells kept out of synthesis and repair. The small xp cells crowd pins, the
+# scan flops and clock gates are placed on purpose only, and the other flops
+# and latches have no scan twin.
+DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+# The top keeps the asynchronous reset flop for its reset synchronizers.
+export DONT_USE_prs_antenna := $(DONT_USE_COMMON) DFFASRHQN*
+export DONT_USE_vaduz_prs := $(DONT_USE_COMMON)
+
+# Partition floorplan targets
+export CORE_UTILIZATION ?= 0.63
+export PLACE_DENSITY ?= 0.68
+export ROUTING_ADJUSTMENT ?= 0.25
+
+# Content stamps: a stage runs again only when the content of its inputs
+# changes. The key file is rewritten only when its sum changes.
+FORCE:
+define update_key
+	@mkdir -p $(dir $(1))
+	@{ cat $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "key changed: $(1)"; fi
+endef
+rtl_files = $(shell test -f $(1) && sed -e 's://.*::' -e '/^[+-]/d' -e '/^\s*$$/d' $(1)) $(wildcard $(1))
+
+.DELETE_ON_ERROR:
+.PHONY: flow synth-prs_antenna floorplan-prs_antenna place-prs_antenna groute-prs_antenna \
+  abstract-prs_antenna synth-vaduz_prs check-floorplan clean FORCE
+
+# Synthesis
+SYNTH_INPUTS = tools/synth.tcl tools/tools.mk constraints/$(1)/*.sdc /opt/signoff/sdc.tcl $(call rtl_files,$(2))
+
+$(BUILD)/prs_antenna/synth.key: FORCE
+	$(call update_key,$@,$(call SYNTH_INPUTS,prs_antenna,$(RTL_PARTITION)),$(LIB_SS) $(DONT_USE_prs_antenna) $(TOOL_VERSIONS))
+
+$(BUILD)/prs_antenna/synth.v: $(BUILD)/prs_antenna/synth.key
+	@test -f $(RTL_PARTITION) || { echo "missing $(RTL_PARTITION)"; exit 1; }
+	@echo "synthesis: prs_antenna"
+	DONT_USE='$(DONT_USE_prs_antenna)' SYNTH_BLACKBOXES='$(MACROS)' \
+	  $(SYNTH_RUN) prs_antenna $(RTL_PARTITION) constraints/prs_antenna/func.sdc $(BUILD)/prs_antenna \
+	  > $(BUILD)/prs_antenna/synth.log 2>&1 || { tail -20 $(BUILD)/prs_antenna/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(BUILD)/prs_antenna/synth.log || true
+
+$(BUILD)/vaduz_prs/synth.key: FORCE
+	$(call update_key,$@,$(call SYNTH_INPUTS,vaduz_prs,$(RTL_TOP)),$(LIB_SS) $(DONT_USE_vaduz_prs) $(TOOL_VERSIONS))
+
+$(BUILD)/vaduz_prs/synth.v: $(BUILD)/vaduz_prs/synth.key
+	@test -f $(RTL_TOP) || { echo "missing $(RTL_TOP)"; exit 1; }
+	@echo "synthesis: vaduz_prs"
+	DONT_USE='$(DONT_USE_vaduz_prs)' SYNTH_BLACKBOXES='prs_antenna $(MACROS)' \
+	  $(SYNTH_RUN) vaduz_prs $(RTL_TOP) constraints/vaduz_prs/func.sdc $(BUILD)/vaduz_prs \
+	  > $(BUILD)/vaduz_prs/synth.log 2>&1 || { tail -20 $(BUILD)/vaduz_prs/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(BUILD)/vaduz_prs/synth.log || true
+
+synth-prs_antenna: $(BUILD)/prs_antenna/synth.v
+synth-vaduz_prs: $(BUILD)/vaduz_prs/synth.v
+
+# Partition layout
+PART := $(BUILD)/prs_antenna
+PART_COMMON := flow/partition/read.tcl $(PNR_HOOK) tools/tools.mk
+FLOORPLAN_SCRIPTS := $(addprefix flow/partition/,floorplan.tcl power.tcl pins.tcl scan_swap.tcl)
+PART_VARS = $(CORE_UTILIZATION) $(PLACE_DENSITY) $(ROUTING_ADJUSTMENT) $(DONT_USE_prs_antenna) $(TOOL_VERSIONS)
+export DONT_USE := $(DONT_USE_prs_antenna)
+export PNR_HOOK
+
+# run_stage NAME SCRIPT
+define run_stage
+	@mkdir -p $(PART)/reports
+	@echo "layout: prs_antenna $(1)"
+	$(PNR_RUN) $(PART)/$(1).log $(2) > /dev/null 2>&1 || { tail -30 $(PART)/$(1).log; exit 1; }
+endef
+
+$(PART)/floorplan.key: $(PART)/synth.v FORCE
+	$(call update_key,$@,$(PART)/synth.v constraints/prs_antenna/*.sdc $(PART_COMMON) $(FLOORPLAN_SCRIPTS),$(PART_VARS))
+$(PART)/1_floorplan.odb: $(PART)/floorplan.key
+	$(call run_stage,1_floorplan,flow/partition/floorplan.tcl)
+
+$(PART)/place.key: $(PART)/1_floorplan.odb FORCE
+	$(call update_key,$@,$(PART)/1_floorplan.def constraints/prs_antenna/*.sdc $(PART_COMMON) flow/partition/place.tcl flow/partition/layers.tcl,$(PART_VARS))
+$(PART)/2_place.odb: $(PART)/place.key
+	$(call run_stage,2_place,flow/partition/place.tcl)
+
+$(PART)/groute.key: $(PART)/2_place.odb FORCE
+	$(call update_key,$@,$(PART)/2_place.def constraints/prs_antenna/*.sdc $(PART_COMMON) flow/partition/groute.tcl flow/partition/layers.tcl flow/partition/layout_image.tcl scripts/congestion_map.py,$(PART_VARS))
+$(PART)/3_groute.odb: $(PART)/groute.key
+	$(call run_stage,3_groute,flow/partition/groute.tcl)
+	@echo "image: prs_antenna congestion and layout"
+	python3 scripts/congestion_map.py $(PART)/3_groute.def $(PART)/3_groute.guide $(PART)/reports/3_groute_congestion.rpt \
+	  $(ROUTING_ADJUSTMENT) "$(CELL_LEFS)" $(PART)/reports/3_groute_congestion.png
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) -log $(PART)/3_groute_image.log \
+	  flow/partition/layout_image.tcl > /dev/null 2>&1 || { tail -20 $(PART)/3_groute_image.log; exit 1; }
+
+ABSTRACT_SOURCE ?= 2_place
+$(PART)/abstract.key: $(PART)/$(ABSTRACT_SOURCE).odb FORCE
+	$(call update_key,$@,$(PART)/$(ABSTRACT_SOURCE).def constraints/prs_antenna/func.sdc constraints/prs_antenna/interface.sdc $(PART_COMMON) flow/partition/abstract.tcl,$(PART_VARS))
+# Each corner's view is written in a session of its own.
+$(PART)/abstract/prs_antenna.lef: $(PART)/abstract.key
+	@mkdir -p $(PART)/abstract
+	@for corner in ss tt ff; do \
+	  echo "layout: prs_antenna abstract $$corner"; \
+	  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner \
+	  $(PNR_RUN) $(PART)/4_abstract_$$corner.log flow/partition/abstract.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(PART)/4_abstract_$$corner.log; exit 1; }; \
+	done
+
+floorplan-prs_antenna: $(PART)/1_floorplan.odb
+place-prs_antenna: $(PART)/2_place.odb
+groute-prs_antenna: $(PART)/3_groute.odb
+abstract-prs_antenna: $(PART)/abstract/prs_antenna.lef
+
+# Floorplan check on the placed partition
+check-floorplan: $(PART)/2_place.odb
+	@echo "check: prs_antenna floorplan"
+	python3 scripts/check_floorplan.py $(PART)/2_place.def
+
+# Everything that exists, in order
+FLOW_TARGETS := synth-prs_antenna floorplan-prs_antenna place-prs_antenna check-floorplan \
+  groute-prs_antenna abstract-prs_antenna synth-vaduz_prs
+-include flow/top.mk
+flow: $(FLOW_TARGETS)
+
+clean:
+	rm -rf $(BUILD)/prs_antenna $(BUILD)/vaduz_prs

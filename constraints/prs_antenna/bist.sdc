@@ -1,0 +1,24 @@
+# PRS antenna, memory BIST mode
+
+# Core clock
+create_clock -name clk_core -period 709 [get_ports clk_core]
+set_clock_uncertainty -setup 20 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# Hold mbist_en at 1 to open the bank gates for the march steps, and the scan
+# controls at 0.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports mbist_en]
+
+source constraints/prs_antenna/interface.sdc
+
+# Scan ports
+set_input_delay {*}$core_arrival 0 [get_ports scan_in*]
+set_output_delay {*}$core_arrival 0 [get_ports scan_out*]
+
+# Scan ports carry data only while scan_en is 1, where the shift mode times
+# them against its 10 ns clock.
+set_false_path -from [get_ports scan_in*]
+# Same reason for the chain outputs.
+set_false_path -to [get_ports scan_out*]

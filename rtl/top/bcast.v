@@ -6,7 +6,6 @@ module bcast #(
   input  wire                  clk,
   input  wire                  rst_n,
   input  wire                  test_mode,
-  input  wire                  mbist_en,
 
   input  wire                  active,
   input  wire                  desc_valid,
@@ -80,28 +79,28 @@ module bcast #(
   wire desc_take = desc_valid & active;
   wire step_take = step_valid & active;
   wire rd_take = rd_valid & active;
-  wire bist_take = bist_valid & mbist_en;
+  wire bist_take = bist_valid;
   wire clk_desc;
   wire clk_step;
   wire clk_bist;
 
   clk_gate u_gate_desc (
     .clk         (clk),
-    .enable      (desc_take | rd_take),
+    .enable      (desc_take | rd_take | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (clk_desc)
   );
 
   clk_gate u_gate_step (
     .clk         (clk),
-    .enable      (step_take),
+    .enable      (step_take | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (clk_step)
   );
 
   clk_gate u_gate_bist (
     .clk         (clk),
-    .enable      (bist_take),
+    .enable      (bist_take | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (clk_bist)
   );

@@ -35,7 +35,60 @@ model = ["rtl/macros/fakeram_256x64.v"]
 name = "prs_antenna"
 lef = "build/prs_antenna/abstract/prs_antenna.lef"
 gds = "build/prs_antenna/final.gds"
-lib = { slow = "build/prs_antenna/abstract/prs_antenna_SS.lib", typical = "build/prs_antenna/abstract/prs_antenna_TT.lib", fast = "build/prs_antenna/abstract/prs_antenna_FF.lib" }
+lib = { slow = "build/prs_antenna/abstract/prs_antenna_ss.lib", typical = "build/prs_antenna/abstract/prs_antenna_tt.lib", fast = "build/prs_antenna/abstract/prs_antenna_ff.lib" }
+
+# Ports that the locked limits leave out: clocks, resets and mode pins in
+# every mode, scan ports outside shift, and the functional ports in shift,
+# where they keep their functional budgets.
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "mbist_en"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "tone*"
+modes = ["shift"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "est*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0 }

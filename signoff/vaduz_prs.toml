@@ -63,6 +63,8 @@ load_ff = 4
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

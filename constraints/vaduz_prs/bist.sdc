@@ -20,8 +20,10 @@ source constraints/vaduz_prs/interface.sdc
 source constraints/vaduz_prs/crossings.sdc
 
 # Scan ports
-set_input_delay {*}$core_arrival 0 [get_ports scan_in*]
-set_output_delay {*}$core_arrival 0 [get_ports scan_out*]
+set_input_delay {*}$core_arrival -max 4000 [get_ports scan_in*]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_arrival -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
 
 # Scan ports carry data only while scan_en is 1, where the shift mode times
 # them against its 10 ns clock.

@@ -23,6 +23,64 @@ sdc = ["constraints/prs_antenna/bist.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# Port budgets of the partition, derived from the top's in the floorplan
+# page: the top's port delay plus its buffer and wire for tone_* and est_*,
+# and 425 ps of the 709 ps period on the top's side of each bc_* and st_*
+# path. Scan ports keep the top's 4 ns plus 200 ps of wire in every mode.
+[[timing.port]]
+name = "tone_*"
+input_ns = [0.0, 0.325]
+output_ns = [0.0, 0.325]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "est_*"
+input_ns = [0.0, 0.345]
+output_ns = [0.0, 0.345]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "bc_*"
+input_ns = [0.0, 0.425]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "st_*"
+output_ns = [0.0, 0.425]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "clk_core"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_core_n"
+input_ns = [0.0, 0.425]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "mbist_en"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -14,8 +14,10 @@ set_case_analysis 0 [get_ports mbist_en]
 source constraints/prs_antenna/interface.sdc
 
 # Scan ports
-set_input_delay {*}$core_arrival 0 [get_ports scan_in*]
-set_output_delay {*}$core_arrival 0 [get_ports scan_out*]
+set_input_delay {*}$core_arrival -max 4200 [get_ports scan_in*]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_arrival -max 4200 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
 
 # Scan ports carry data only while scan_en is 1, where the shift mode times
 # them against its 10 ns clock.

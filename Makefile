@@ -149,6 +149,7 @@ check-floorplan: $(PART)/2_place.odb
 FLOW_TARGETS := synth-prs_antenna floorplan-prs_antenna place-prs_antenna check-floorplan \
   groute-prs_antenna abstract-prs_antenna synth-vaduz_prs
 -include flow/top.mk
+include ci.mk
 flow: $(FLOW_TARGETS)
 
 clean:

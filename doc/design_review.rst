@@ -6,8 +6,9 @@ no part in it. They worked concrete cases through the plan and recomputed
 its budgets, and each fault below comes with the case that fails. Every
 fault was fixed in the plan or the specification, and no requirement was
 relaxed. R1 to R12 are the review's findings, and F1 to F6 were found
-later. The bank-mapping enumeration of the reference model is in place.
-The other covering tests and runs are planned.
+later. "Covered" means that the named testbench runs pass on the RTL in the
+sign-off command's bench check and that the enumeration passes; layout
+findings stay planned until their sign-off run exists.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ The other covering tests and runs are planned.
        and credits held at 0.
      - ``test=resets``, ``test=bist``, netlist simulation from random
        starts
-     - planned
+     - covered (testbench); netlist simulation planned
    * - R2
      - Credits counted only full groups. At ``LANES`` 6, comb 12 and 100
        PRBs a symbol has 16 groups and 4 tones, so the 17th step never
@@ -41,7 +42,7 @@ The other covering tests and runs are planned.
        unused lanes' writes. Short symbols are padded and long ones dropped
        up to ``last``, and both are flagged.
      - ``test=combs``, ``test=framing``
-     - planned
+     - covered
    * - R3
      - With read-and-clear readout and one output register, a one-cycle
        drop of ``estN_ready`` lost 16 to 24 tones that were already
@@ -51,7 +52,7 @@ The other covering tests and runs are planned.
        and a bank read issued only for a free FIFO entry, counting beats in
        flight.
      - ``test=stalls``
-     - planned
+     - covered
    * - R4
      - The two halves of a word are read one or two beats apart, so a
        clear one or two cycles after a read could write a word in the cycle
@@ -61,7 +62,7 @@ The other covering tests and runs are planned.
        F3). The bank's simulation model returns X for such a read.
      - bank-mapping enumeration of the reference model, every testbench
        run
-     - enumeration covered now, tests planned
+     - covered
    * - R5
      - Clock gates stayed closed during the synchronous reset and in BIST,
        so gated flops were never reset and BIST never clocked the banks. A
@@ -72,8 +73,9 @@ The other covering tests and runs are planned.
        ``mbist_en``. The instance gate closes only when the partition is
        idle, and ready, valid and credits are held at 0 by ungated flops
        while it is stopped.
-     - four-state reset check, ``test=muted``, ``test=bist``
-     - planned
+     - four-state reset check, ``test=muted,saturation``,
+       ``test=partial``, ``test=regs``, the three ``test=bist`` runs
+     - covered (testbench); four-state netlist check planned
    * - R6
      - A core reset between the core raising the acknowledge and the
        register side sampling it returned read data 0. A toggle handshake
@@ -84,8 +86,8 @@ The other covering tests and runs are planned.
        on the register reset, and a request pending during a core reset is
        performed once after it. Mode pins change only with both resets
        asserted (for ``scan_en`` see F4).
-     - ``test=resets``
-     - planned
+     - ``test=resets``, ``test=regs``
+     - covered
    * - R7
      - A shift of log2(S*R/K) ignored the rotation gain. The tone
        (32767, -32767) at a 45 degree phasor gives I = 46,338, so four
@@ -96,8 +98,8 @@ The other covering tests and runs are planned.
        undercounts when S is not a multiple of K (S = 1, K = 2 and R = 4
        hit a subcarrier four times, not twice). The exact rule is on the
        interface page.
-     - ``test=saturation``
-     - planned
+     - ``test=muted,saturation``
+     - covered
    * - R8
      - With one M8 and M9 strap per net every 50 um and each bump as one
        source point, a sheet model gave 11.4% drop against the top's
@@ -135,7 +137,7 @@ The other covering tests and runs are planned.
      - Write bus on M6 over the banks, read bus cut to 256 wires, wide-pitch
        M6 straps over the row, and a track budget per layer.
      - partition global route with no overflow, congestion map kept
-     - planned
+     - open: 24 tracks of overflow remain (run p11)
    * - R12
      - The partitions ended at the die's east edge, so the top had no rows
        for the 1,036 buffers of the estimate ports.
@@ -150,7 +152,7 @@ The other covering tests and runs are planned.
      - ``toneN_first`` marks the first beat of an occasion. After a core
        reset the ingress discards beats up to that beat and keeps it.
      - ``test=resets``, ``test=framing``
-     - planned
+     - covered
    * - F2
      - The Gold sequence started at index 0 on the resource's first PRB
        instead of at the resource's own index.
@@ -158,7 +160,7 @@ The other covering tests and runs are planned.
      - The ``m0`` field, and an advance of ``1600 + 2*m0`` at each symbol
        start.
      - ``test=combs`` with nonzero ``m0``
-     - planned
+     - covered
    * - F3
      - With a fixed clear delay of three cycles, a one-cycle output stall
        made a readout read meet a clear of the same word.
@@ -166,7 +168,7 @@ The other covering tests and runs are planned.
      - Beat ``n`` is cleared with the read of beat ``n+3``, and the last
        three beats after the final read.
      - bank-mapping enumeration of the reference model, ``test=stalls``
-     - enumeration covered now, tests planned
+     - covered
    * - F4
      - Scan could not capture logic, because ``scan_en`` could fall only
        during reset.
@@ -182,9 +184,9 @@ The other covering tests and runs are planned.
      - high
      - Two ordinary flops after each synchronizer, which alone drive the
        synchronous resets and gate enables.
-     - ``test=resets`` (core reset in each cycle of a ``CFG`` write),
+     - ``test=regs`` (core reset in each cycle of a ``CFG`` write),
        sign-off timing and clock-domain crossing check
-     - planned
+     - covered (testbench); timing and crossing check planned
    * - F6
      - A bank writes two cycles after its read, so two steps that hit one
        word two cycles apart (a one-cycle gap in the step stream, or
@@ -196,4 +198,4 @@ The other covering tests and runs are planned.
      - bank-mapping enumeration of the reference model (steps within a
        symbol), ``test=combs`` with one tone per symbol (steps across
        symbols)
-     - partly covered now (enumeration), tests planned
+     - covered

@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+"""Scan shift run on a gate-level netlist"""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+TESTBENCH = Path("scripts/scan_shift/scan_shift_tb.sv")
+MACRO_MODELS = Path("rtl/macros")
+VT_SUFFIX = re.compile(r"^(\w+_ASAP7_75t_)(L|SL)$")
+
+
+def fail(message):
+    print(f"scan: {message}", flush=True)
+    sys.exit(1)
+
+
+def read_chains(path):
+    chains = {}
+    if not path.is_file():
+        fail(f"missing chain report {path}")
+    for line in path.read_text().splitlines():
+        match = re.match(r"chain (\d+) length (\d+) inverting ([01])", line)
+        if match:
+            port, length, inverting = (int(value) for value in match.groups())
+            chains[port] = (length, inverting)
+    if not chains:
+        fail(f"no chain in {path}")
+    return chains
+
+
+def read_netlist(path):
+    if not path.is_file():
+        fail(f"missing netlist {path}")
+    text = path.read_text()
+    modules = re.findall(r"^module\s+(\S+)", text, re.M)
+    if len(modules) != 1:
+        fail(f"{path} holds {len(modules)} modules, expected one")
+    ports = {}
+    for direction, msb, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):0\]\s+)?(\S+);", text, re.M):
+        ports[name] = (direction, int(msb) + 1 if msb else 1)
+    instances = [(cell, name) for cell, name in re.findall(r"^\s*([A-Za-z_]\w*)\s+(\S+)\s*\(", text, re.M)
+                 if cell != "module"]
+    return modules[0], ports, instances
+
+
+# Read the arguments
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--out", required=True, type=Path, help="folder for the generated files and log")
+parser.add_argument("--netlist", required=True, type=Path)
+parser.add_argument("--chains", required=True, type=Path, help="chain report of the netlist")
+parser.add_argument("--partition", nargs=3, action="append", default=[],
+                    metavar=("MODULE", "NETLIST", "CHAINS"),
+                    help="a partition netlist; its instances in name order take consecutive blocks of scan bits")
+parser.add_argument("--models", required=True, type=Path, help="folder of the PDK's cell models")
+parser.add_argument("--seed", type=int, default=1)
+args = parser.parse_args()
+
+# Take the simulator command, with {top} and {files} to fill in
+command = os.environ.get("SCAN_SHIFT_SIM", "")
+if "{top}" not in command or "{files}" not in command:
+    fail("SCAN_SHIFT_SIM must give the simulator command with {top} and {files}")
+kit_files = sorted(args.models.glob("asap7sc7p5t_*.v")) + [args.models / "empty.v"]
+if not all(path.is_file() for path in kit_files) or len(kit_files) < 3:
+    fail(f"missing cell models in {args.models}")
+
+# Read the netlists and chains
+design, ports, instances = read_netlist(args.netlist)
+chains = read_chains(args.chains)
+netlists = [args.netlist]
+used = {cell for cell, _ in instances}
+for module, netlist, report in args.partition:
+    _, _, partition_instances = read_netlist(Path(netlist))
+    partition_chains = read_chains(Path(report))
+    copies = sorted((name for cell, name in instances if cell == module), key=lambda name: (len(name), name))
+    if not copies:
+        fail(f"no instance of {module} in {args.netlist}")
+    block = max(partition_chains) + 1
+    for index, name in enumerate(copies):
+        for port, chain in partition_chains.items():
+            chains[index * block + port] = chain
+        print(f"scan: {name} takes scan bits {index * block} to {index * block + block - 1}", flush=True)
+    netlists.append(Path(netlist))
+    used |= {cell for cell, _ in partition_instances}
+
+if "scan_in" not in ports or "scan_out" not in ports:
+    fail(f"{design} has no scan_in or scan_out port")
+width = ports["scan_in"][1]
+missing = [port for port in range(width) if port not in chains]
+if missing:
+    fail(f"no chain for scan bits {missing}")
+for port in range(width):
+    length, inverting = chains[port]
+    print(f"scan: scan_in[{port}] chain of {length} flops, {'inverting' if inverting else 'not inverting'}", flush=True)
+
+# Map the other threshold voltages onto the kit's RVT models
+model_ports = {}
+for path in kit_files:
+    text = path.read_text()
+    for match in re.finditer(r"^module\s+(\w+)\s*(?:\(([^)]*)\))?\s*;(.*?)^endmodule", text, re.M | re.S):
+        name, header, body = match.groups()
+        directions = {}
+        for direction, names in re.findall(r"^\s*(input|output)\s+([^;]+);", body, re.M):
+            for port in names.split(","):
+                directions[port.strip()] = direction
+        pins = [pin.strip() for pin in (header or "").split(",") if pin.strip()]
+        model_ports[name] = [(pin, directions.get(pin, "input")) for pin in pins]
+
+args.out.mkdir(parents=True, exist_ok=True)
+wrappers = []
+for cell in sorted(used):
+    match = VT_SUFFIX.match(cell)
+    if not match:
+        continue
+    base = match.group(1) + "R"
+    if base not in model_ports:
+        fail(f"no model for {cell}")
+    pins = model_ports[base]
+    wrappers.append(f"module {cell} ({', '.join(pin for pin, _ in pins)});")
+    for pin, direction in pins:
+        wrappers.append(f"  {direction} {pin};")
+    connections = ", ".join(f".{pin}({pin})" for pin, _ in pins)
+    wrappers.append(f"  {base} rvt ({connections});")
+    wrappers.append("endmodule")
+(args.out / "vt_cells.v").write_text("// Threshold voltage variants\n\n`timescale 1ns/10ps\n" + "\n".join(wrappers) + "\n")
+
+# Find the SRAM models
+macros = []
+defined = {design} | {module for module, _, _ in args.partition} | set(model_ports)
+for cell in sorted(used):
+    if cell in defined or VT_SUFFIX.match(cell):
+        continue
+    model = MACRO_MODELS / f"{cell}.v"
+    if not model.is_file():
+        fail(f"no model for {cell}")
+    macros.append(model)
+
+# Write the testbench settings
+connections = []
+for name, (direction, _) in sorted(ports.items()):
+    if direction != "input" or name == "scan_in":
+        continue
+    if name.startswith("clk_"):
+        value = "clk"
+    elif name.startswith("rst_") or name in ("test_mode", "scan_en"):
+        value = "1'b1"
+    else:
+        value = "'0"
+    connections.append(f".{name}({value})")
+connections += [".scan_in(scan_in)", ".scan_out(scan_out)"]
+lengths = ", ".join(str(chains[port][0]) for port in range(width))
+inverting = ", ".join(str(chains[port][1]) for port in range(width))
+(args.out / "scan_config.svh").write_text(
+    f"`define SCAN_DUT {design}\n"
+    f"`define SCAN_WIDTH {width}\n"
+    f"`define SCAN_LENGTHS '{{{lengths}}}\n"
+    f"`define SCAN_INVERTING '{{{inverting}}}\n"
+    f"`define SCAN_PORTS {', '.join(connections)}\n")
+
+# Write the file list
+lines = [f"+incdir+{args.out}", f"+seed={args.seed}"]
+lines += [f"-v {path}" for path in kit_files]
+lines += [str(args.out / "vt_cells.v")]
+lines += [str(path) for path in macros + netlists]
+lines += [str(TESTBENCH)]
+(args.out / "files.f").write_text("\n".join(lines) + "\n")
+
+# Run the simulator
+started = time.time()
+arguments = [part.format(top="scan_shift_tb", files=str(args.out / "files.f")) for part in shlex.split(command)]
+print(f"scan: running {len(netlists)} netlists, log in {args.out / 'shift.log'}", flush=True)
+passed = False
+with open(args.out / "shift.log", "w") as log:
+    try:
+        process = subprocess.Popen(arguments, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    except OSError as error:
+        fail(f"the simulator does not start: {error}")
+    for line in process.stdout:
+        log.write(line)
+        if line.startswith("scan:") or line.startswith("SCAN"):
+            print(line, end="", flush=True)
+        passed |= line.startswith("SCAN PASS")
+    status = process.wait()
+print(f"scan: simulation took {time.time() - started:.1f} s", flush=True)
+if status != 0 or not passed:
+    fail(f"shift failed (exit {status}), see {args.out / 'shift.log'}")

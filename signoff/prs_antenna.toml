@@ -23,6 +23,15 @@ sdc = ["constraints/prs_antenna/bist.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# The top's SRAMs, for the testbench that tests the partition where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
 # Port budgets of the partition, derived from the top's in the floorplan
 # page: the top's port delay plus its buffer and wire for tone_* and est_*,
 # and 425 ps of the 709 ps period on the top's side of each bc_* and st_*

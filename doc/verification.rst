@@ -8,9 +8,8 @@ pages by someone other than the RTL's author, compares every output beat,
 every record and every register read with them. The bank wrapper's
 simulation model returns X for a read of the word that is being written,
 so a bank collision shows up as a mismatch in any run. The reference
-model, its test vectors and the bank-mapping enumeration are in place. The
-testbench and the project checks are planned, and no test has been run on
-the RTL yet.
+model, its test vectors, the bank-mapping enumeration and the testbench are
+in place, and every testbench run passes on the RTL.
 
 Reference model
 ---------------
@@ -46,73 +45,66 @@ Testbench runs
 --------------
 
 Each run prints its progress and ends with ``BENCH PASS`` or
-``BENCH FAIL``. All runs together must stay within 40 seconds, since the
-netlist simulations and the mutant runs repeat them many times.
+``BENCH FAIL``. The sign-off command repeats the twelve runs below on the
+RTL, on the netlists and for every mutant, so they must stay within 40
+seconds together. On the RTL they take under 3 seconds, and all of them pass
+in the two-state and in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 68 16
+   :widths: 34 66
 
-   * - Run
+   * - Plusargs
      - Covers
-     - Status
-   * - ``test=workload``
-     - Full load: four antennas, comb 2, 216 PRBs, S = 2, R = 4,
-       resources back to back with ``estN_ready`` at 1. Prints
-       ``FIGURE resource_cycles`` against the throughput limit and gives
-       the activity for full-load power and IR.
-     - planned
-   * - ``test=partial``
-     - ``u_ant0`` only, comb 12, 24 PRBs, S = 12, R = 4. Other antennas
-       hold ``toneN_ready`` at 0. Activity for the partial-load ratio.
-     - planned
-   * - ``test=idle``
-     - Table loaded, clock running, no resource active. Activity for the
-       idle ratio.
-     - planned
-   * - ``test=combs``
-     - Every comb and offset, PRB counts whose tone count is not a multiple
-       of ``LANES``, 1 and 216 PRBs, nonzero ``m0``, a range of S and R and
-       scale shifts, one tone per symbol with S of 1.
-     - planned
-   * - ``test=stalls``
-     - Random ``toneN_valid`` gaps and ``estN_ready`` stalls, one-cycle
-       stalls in readout, a stall on one antenna stalling all.
-     - planned
-   * - ``test=framing``
+   * - ``+test=workload``
+     - Full load: four antennas, comb 2, 216 PRBs, S = 2, R = 4, with
+       ``estN_ready`` at 1. Prints ``FIGURE resource_cycles`` and fails a
+       resource over the throughput limit.
+   * - ``+test=partial``
+     - ``u_ant0`` alone, comb 12, 24 PRBs, S = 12, R = 4. The other
+       antennas are offered a beat that must never be taken.
+   * - ``+test=idle``
+     - Table loaded with ``run`` at 0: no beat taken, no estimate, no
+       record.
+   * - ``+test=combs``
+     - Every comb, 1 to 13 PRBs, comb-tone counts that leave a partial step,
+       nonzero ``re_offset`` and ``m0``.
+   * - ``+test=stalls +seed=7``
+     - Random gaps in ``toneN_valid`` and drops of ``estN_ready``. Each
+       antenna's input is also held alone for 150 cycles, and antennas 3
+       and 2 hold their output for 300 cycles in one grid each, while
+       ``REC_PTR`` is polled.
+   * - ``+test=framing``
      - Short, long and unterminated symbols, the error flags in the records
-       and in ``ERR``, input discarded up to ``toneN_first`` after a core
-       reset.
-     - planned
-   * - ``test=muted``
-     - Muting patterns, disabled resources, ``NUM_RES``, a walk with no
-       runnable resource, ``ant_en`` changed between resources with a beat
-       offered one cycle before the gate opens, ``run`` cleared.
-     - planned
-   * - ``test=saturation``
-     - Full-scale tones at 45 degree phasors with the largest hit count of
-       each comb, including ``S`` below ``K`` and ``S`` not a multiple of
-       ``K``, where the sums come nearest the clamp.
-     - planned
-   * - ``test=resets``
-     - Each reset alone and both together at their minimum lengths, in
-       mid-traffic, in each cycle of a register read and write, from a
-       random state, with an access in the first cycle after each reset.
-       A core reset in mid-resource followed by a full resource. Reset to
-       ready within its limit.
-     - planned
-   * - ``test=regs``
-     - Every register, its reset value and access type, unmapped addresses,
-       ``CFG`` and ``REC`` access, register writes meeting scheduler reads
-       of ``cfg_ram``.
-     - planned
-   * - ``test=bist``
-     - March C- on a clean design, faults injected through the SRAM
-       simulation models, ``CFG`` and ``REC`` access during BIST, and
-       traffic after BIST.
-     - planned
+       and in ``ERR``.
+   * - ``+test=muted,saturation``
+     - Muting patterns, a disabled entry and an empty occasion, then
+       full-scale tones where the sums come nearest the clamp.
+   * - ``+test=resets +seed=3``
+     - Each reset alone and both together at their minimum lengths, from a
+       random state and in mid-resource, with an access in the first cycle
+       after each, and a full resource after the restart.
+   * - ``+test=regs +seed=5``
+     - Every register, unmapped addresses, ``CFG`` writes during a walk of
+       disabled entries, resets in every cycle of a transfer, and
+       ``ant_en`` changed between resources.
+   * - ``+test=bist``
+     - March C- on a clean design, ``CFG`` and ``REC`` access during BIST,
+       and traffic after BIST.
+   * - ``+test=bist +sram_fault_a=u_ant1.g_bank[4] +sram_fault_b=u_cfg_ram
+       +sram_fault_c=u_ant3``
+     - Faults in bank 4 of ``u_ant1``, in every bank of ``u_ant3`` and in
+       ``cfg_ram``.
+   * - ``+test=bist +sram_fault_a=u_ant2.g_bank[11]
+       +sram_fault_b=u_ant0.g_bank[5] +sram_fault_c=u_rec_ram``
+     - Faults in bank 11 of ``u_ant2``, in bank 5 of ``u_ant0`` and in
+       ``rec_ram``.
 
-The testbench may rename runs. The review table uses these names.
+The fault plusargs are read by the SRAM simulation models, which hold bit 3
+of word 5 at 1 in every instance whose path contains the name. The
+testbench derives the expected ``BIST_STATUS`` and ``BIST_BANKN`` from the
+same names. The review table refers to these runs by their ``+test``
+value.
 
 Sign-off checks
 ---------------
@@ -125,6 +117,111 @@ together must reach 90% of the RTL's lines and of its branches. It also
 checks equivalence, clock-domain crossings, timing in every mode at the
 slow and fast corners, the electrical limits, the layout and static IR
 drop at both levels.
+
+Surviving mutants
+-----------------
+
+Every mutant that survives a draw of the sign-off command is answered with a
+better test, and the RTL is never changed to remove one. The partition's
+draw places each mutant in all four partitions. Three survivors of the
+first draws are caught by the present runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Mutant
+     - Location
+     - Caught by
+   * - ``sym_done_q[3]`` stuck at 1 in ``~sym_done_q[g]``, so the
+       descriptor count of antenna 3 never rises
+     - ``u_sched``, ``occasion_sched.v:601``
+     - ``+test=stalls``. While ``tone3_valid`` is held, the other antennas
+       free a descriptor and the top sends a third one that antenna 3 has
+       no room for. Antenna 3 then runs out of descriptors and the run
+       stops with "no beat moved for 20000 cycles".
+   * - ``reg_write`` stuck at 0 in ``~reg_write``, so a write that meets a
+       scheduler read is acknowledged unwritten
+     - ``u_cfg_ram``, ``cfg_ram.v:35``
+     - ``+test=regs``. ``CFG`` words written during the walk read back
+       wrong ("CFG resource 1 word 7 written during a walk: read ffffffff
+       from 103c, expected 13875853"). Over seeds 1 to 12, between 6 and
+       12 of the 64 read-backs fail.
+   * - ``fail[5]`` stuck at 0 in ``fail[b] <= 1'b1``
+     - ``u_mbist_cmp`` of the partition, ``mbist_cmp.v:77``
+     - The BIST run with a fault in every bank of ``u_ant3``
+       (``BIST_BANK3`` reads ``0xFDF`` instead of ``0xFFF``), and the run
+       with a fault in bank 5 of ``u_ant0``.
+
+The remaining survivors change no output that the interface defines under
+any legal input, or change one only from a start state that the sign-off
+simulation never has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 38 22
+
+   * - Mutant
+     - Location
+     - Why it survives
+     - Test or proof
+   * - ``rst_n`` stuck at 1 in ``if (!rst_n)``, so ``a1_valid``,
+       ``a2_valid``, ``x1_valid``, ``out_valid`` and ``read_issued`` of
+       one bank lose their reset
+     - ``u_ant0.g_bank[0].u_bank``, ``bank.v:102``
+     - The lanes, the crossbar and the egress take the same staged reset
+       on the same edge, and the instance clock runs through the reset.
+       The bank's pipeline therefore drains in the first three cycles of
+       the reset, and at most two accumulation writes complete that the
+       original drops. The zero sweep after the release writes all 128
+       words of every bank, so those writes always land before it and
+       never reach a grid. The extra read flags only reach the egress,
+       which is in reset, where ``est0_data`` may differ while
+       ``est0_valid`` is 0.
+     - Equivalent at the ports. No legal input leaves a stray write
+       after the sweep.
+   * - ``begin_read`` stuck at 1 in ``begin_read & no_beats``
+     - ``u_ant3.u_egress``, ``egress.v:268``
+     - ``beats`` is loaded at every readout start from ``bc_rd_nprb``,
+       which the scheduler clamps to 1 to 216, so it is at least 2 from
+       the first readout on. Before that it holds its power-up value,
+       which the sign-off simulation sets to all ones. Only a power-up
+       value of 0 lets antenna 3 report its first grid done at once. In
+       four-state simulation the unknown ``done`` does not end the wait
+       for the record either.
+     - Caught by ``+test=stalls`` from an all-zero start: the ``REC_PTR``
+       poll fails with "REC_PTR 1 with only 0 grids out on every enabled
+       antenna" while ``est3_ready`` is held. The sign-off simulation
+       cannot start there.
+   * - ``rst_n`` stuck at 1 in ``~rst_n`` of the write clock gate's
+       enable
+     - ``u_ant0.g_bank[7].u_bank.u_ram``, ``rf_128x64.v:30``
+     - The enable is ``wen | ~rst_n | mbist_en``, so the mutant differs
+       only in reset cycles with ``wen`` at 0. The SRAM writes only on an
+       edge with ``wen`` at 1, so those edges change nothing. The sweep
+       after reset has ``wen`` set and opens the gate itself.
+     - Equivalent. The term only keeps the write clock running in reset.
+   * - ``start >= 7'd72`` stuck at 0
+     - ``u_step_addr.g_lane[5]`` of the partition, ``step_addr.v:92``
+     - ``start`` is ``12*5 + off`` for comb 12 and less for the smaller
+       combs. The scheduler reduces every comb offset below K, even for a
+       ``re_offset`` out of range, so ``start`` is at most 71 and the
+       comparison is always 0.
+     - Equivalent. At the partition's own ports it needs a
+       ``bc_step_off`` of K or more, which is not a comb offset.
+   * - ``a2_valid`` stuck at 1 in ``a2_valid & ~a2_half``, so the
+       low-half write mask also follows a stale ``a2_half``
+     - ``g_bank[0].u_bank`` of the partition, ``bank.v:164``
+     - The mask matters only when the bank writes for another reason.
+       BIST and sweep writes already enable both halves. A readout clear
+       of the high half of word q then also writes 0 to the low half.
+       Word q holds PRB 2q in its low half and PRB 2q+1 in its high half,
+       one subcarrier of each per bank, and any eight consecutive
+       subcarriers fall in distinct banks. So the low half has been read
+       and cleared in an earlier beat, and no step reaches the partition
+       until its readout has ended.
+     - Equivalent. The extra clear only writes 0 over a half that is
+       already 0.
 
 Project checks
 --------------

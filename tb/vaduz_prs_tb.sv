@@ -196,6 +196,10 @@ module vaduz_prs_tb;
   longint stream_taken [ANTENNAS];
   bit disabled_window [ANTENNAS];
   int hold_pass = -1;
+  int pause_line [ANTENNAS];
+  int pause_left [ANTENNAS];
+  int hold_grid [ANTENNAS];
+  int hold_left [ANTENNAS];
   int gap_percent = 0;
   int drop_percent = 0;
 
@@ -757,6 +761,9 @@ module vaduz_prs_tb;
         MODE_STREAM: begin
           if (!beat_loaded[a] && hold_pass == drive_pass[a] && drive_line[a] == 0 && drive_beat[a] == 1) begin
             next_valid[a] = 1'b0;
+          end else if (!beat_loaded[a] && drive_pass[a] == 0 && drive_line[a] == pause_line[a] && drive_beat[a] == 0
+                       && pause_left[a] > 0) begin
+            pause_left[a]--;
           end else if (!beat_loaded[a] && gap_left[a] > 0) begin
             gap_left[a]--;
           end else if (!beat_loaded[a] && random_below(100) < gap_percent) begin
@@ -776,7 +783,10 @@ module vaduz_prs_tb;
     // Choose the next estimate ready
     for (int a = 0; a < ANTENNAS; a++) begin
       if (!rst_core_n) next_ready[a] = 1'b0;
-      else if (drop_left[a] > 0) begin
+      else if (hold_left[a] > 0 && pending_head[a] == hold_grid[a] && est_valid[a] === 1'b1) begin
+        hold_left[a]--;
+        next_ready[a] = 1'b0;
+      end else if (drop_left[a] > 0) begin
         drop_left[a]--;
         next_ready[a] = 1'b0;
       end else if (random_below(100) < drop_percent) begin
@@ -1112,6 +1122,10 @@ module vaduz_prs_tb;
     for (int a = 0; a < ANTENNAS; a++) begin
       gap_left[a] = 0;
       drop_left[a] = 0;
+      pause_line[a] = -1;
+      pause_left[a] = 0;
+      hold_grid[a] = -1;
+      hold_left[a] = 0;
       if (plan[a] == '0) drive_mode[a] = MODE_JUNK;
       else if (drive_mode[a] != MODE_TAIL) start_pass(a, 0);
     end
@@ -1224,6 +1238,53 @@ module vaduz_prs_tb;
     if (figure) $display("FIGURE resource_cycles %0d", worst);
   endtask
 
+  // Hold one antenna's toneN_valid at a time at a symbol of the last
+  // resource, antenna 3 first, while the other antennas keep sending.
+  function automatic void plan_pauses(input int cycles);
+    int first;
+    first = resource_last_line[resource_count - 1];
+    while (first > 0 && !stim_mem[first][25]) first--;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      int line;
+      line = first + ANTENNAS - a;
+      if (!plan[a][0] || line > resource_last_line[resource_count - 1]) continue;
+      pause_line[a] = line;
+      pause_left[a] = cycles;
+      $display("[%0t] tone%0d_valid held for %0d cycles before stim.hex line %0d", $time, a, cycles, line + 1);
+    end
+  endfunction
+
+  // Hold one antenna's estN_ready at 0 through each grid, antenna 3 in the
+  // first, so that its grid leaves well after the others.
+  function automatic void plan_output_holds(input int cycles);
+    for (int g = 0; g < resource_count && g < ANTENNAS; g++) begin
+      int a;
+      a = ANTENNAS - 1 - g;
+      if (!plan[a][0]) continue;
+      hold_grid[a] = g;
+      hold_left[a] = cycles;
+      $display("[%0t] est%0d_ready held at 0 for %0d cycles in grid %0d", $time, a, cycles, g);
+    end
+  endfunction
+
+  // A record may only be written once its grid has left every enabled antenna.
+  task automatic watch_records(input int base);
+    logic [31:0] pointer;
+    int polls;
+    polls = 0;
+    while (traffic_on && !stalled) begin
+      int grids_out;
+      reg_read(ADDR_REC_PTR, pointer);
+      polls++;
+      grids_out = MAX_GRIDS;
+      for (int a = 0; a < ANTENNAS; a++)
+        if (plan[a] != '0 && pending_head[a] < grids_out) grids_out = pending_head[a];
+      if (int'(pointer[7:0] - 8'(base)) > grids_out)
+        fail($sformatf("REC_PTR %0d with only %0d grids out on every enabled antenna", pointer[7:0], grids_out));
+    end
+    $display("[%0t] REC_PTR polled %0d times during traffic", $time, polls);
+  endtask
+
   // A case from tests/cases, with the bench's own stalls.
   task automatic run_case(input string name, input int input_gaps, input int output_drops, input bit figure);
     bit ok;
@@ -1234,9 +1295,20 @@ module vaduz_prs_tb;
     drop_percent = output_drops;
     reg_expect(ADDR_ERR, 32'd0, 32'hFFFF_FFFF, "ERR before traffic");
     traffic_begin(1);
+    if (input_gaps > 0) begin
+      plan_pauses(150);
+      plan_output_holds(300);
+    end
     apply_case_registers(case_ctrl);
     $display("[%0t] case %s running", $time, name);
-    wait_traffic();
+    if (input_gaps > 0) begin
+      fork
+        wait_traffic();
+        watch_records(expected_records - resource_count);
+      join
+    end else begin
+      wait_traffic();
+    end
     wait_core(resource_count == 0 ? 4000 : 300);
     check_results(case_ctrl);
     if (resource_count > 0) report_resource_cycles(figure);
@@ -1330,6 +1402,43 @@ module vaduz_prs_tb;
   function automatic logic [31:0] cfg_pattern(input int resource, input int word);
     return 32'h9E37_79B9 * 32'(resource * 8 + word + 1) ^ 32'h0F0F_3C3C;
   endfunction
+
+  // The walk over disabled entries reads cfg_ram every fourth cycle, so
+  // register writes meet the scheduler's reads in both orders. Word 0 keeps
+  // enable at 0 to avoid starting a resource.
+  task automatic test_cfg_during_walk();
+    localparam int ENTRIES = 4;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    $display("[%0t] CFG writes during a walk of %0d disabled entries", $time, ENTRIES);
+
+    // Start the walk
+    for (int r = 0; r < ENTRIES; r++) reg_write(cfg_address(r, 0), 32'd0);
+    reg_write(ADDR_NUM_RES, 32'(ENTRIES));
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_read(ADDR_OCC_COUNT, count_before);
+
+    // Write two words back to back, then read both
+    for (int r = 0; r < ENTRIES; r++)
+      for (int w = 0; w < 8; w += 2) begin
+        first = ~cfg_pattern(r, w) & (w == 0 ? 32'hFFFF_FFFE : 32'hFFFF_FFFF);
+        second = ~cfg_pattern(r, w + 1);
+        reg_write(cfg_address(r, w), first);
+        reg_write(cfg_address(r, w + 1), second);
+        reg_expect(cfg_address(r, w), first, cfg_mask(w), $sformatf("CFG resource %0d word %0d written during a walk", r, w));
+        reg_expect(cfg_address(r, w + 1), second, cfg_mask(w + 1), $sformatf("CFG resource %0d word %0d written during a walk", r, w + 1));
+      end
+
+    // Check the walk and stop it
+    reg_read(ADDR_OCC_COUNT, count_after);
+    $display("[%0t] OCC_COUNT went from %0d to %0d during the writes", $time, count_before, count_after);
+    if (count_after == count_before) fail("OCC_COUNT did not advance over a walk with no runnable entry");
+    reg_expect(ADDR_REC_PTR, 32'd0, 32'hFFFF_FFFF, "REC_PTR after a walk with no runnable entry");
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_NUM_RES, 32'h0);
+  endtask
 
   // ------------------------------------------------------------------
   // Register transfers against resets
@@ -1662,6 +1771,7 @@ module vaduz_prs_tb;
     if (test_selected("regs")) begin
       selected = 1'b1;
       test_register_map();
+      test_cfg_during_walk();
       sweep_core_reset();
       wait_sweep_ready();
       sweep_register_reset();
@@ -1696,6 +1806,10 @@ module vaduz_prs_tb;
       drop_left[a] = 0;
       stream_taken[a] = 0;
       disabled_window[a] = 1'b0;
+      pause_line[a] = -1;
+      pause_left[a] = 0;
+      hold_grid[a] = -1;
+      hold_left[a] = 0;
       plan[a] = '0;
       fault_banks[a] = '0;
       est_count[a] = 0;

@@ -12,9 +12,10 @@ two SRAMs sit at the south end of the column, next to the south-edge pins.
 Sizes
 -----
 
-Cell areas use 0.12 um\ :sup:`2` a cell until the first synthesis gives the
-real figures. The rows marked *synthesis* are replaced then, and the sizes
-below them are derived again in the same way.
+The sizes are derived from the first synthesis (runs p11 and t01 in
+``runs/``) and found by query in the floorplan scripts, so they follow the
+netlist. The partition's width is set by the top's plan below, and its
+height by its area at the starting utilization.
 
 .. list-table::
    :header-rows: 1
@@ -23,32 +24,29 @@ below them are derived again in the same way.
    * - Item
      - Derivation
      - Value
-   * - partition cells (*synthesis*)
-     - 60,000 x 0.12 um\ :sup:`2`
-     - 7,200 um\ :sup:`2`
+   * - partition cells
+     - synthesized cells with scan flops, 52,581 cells
+     - 8,248 um\ :sup:`2`
    * - partition SRAM
      - 12 x 8.36 x 33.6 um (``fakeregfile_128x64``)
      - 3,371 um\ :sup:`2`
-   * - partition area
-     - (7,200 + 3,371) / 0.63
-     - 16,800 um\ :sup:`2`
-   * - top cells (*synthesis*)
-     - 30,000 x 0.12 um\ :sup:`2`
-     - 3,600 um\ :sup:`2`
+   * - partition core
+     - (8,248 + 3,371) / 0.63, taps and halos added
+     - 317.1 x 58.9 um
+   * - partition outline
+     - core and a 0.43 um margin on each side
+     - 317.952 x 59.940 um
+   * - top cells
+     - synthesized cells, 19,464 cells
+     - 2,729 um\ :sup:`2`
    * - top SRAM
      - 16.72 x 84 um (``fakeram_256x128``) + 16.72 x 42 um
        (``fakeram_256x64``)
      - 2,107 um\ :sup:`2`
-   * - column area
-     - (3,600 + 2,107) / 0.63
-     - 9,060 um\ :sup:`2`
 
-The width of the die is the column, the partition and the east strip, with
-a channel of about 6 um on each side of the partitions. With ``H`` the die
-height, the width is ``1.4*H``, the partition width is ``1.4*H - 55`` um
-and the partition height is 16,800 um\ :sup:`2` divided by that width. Four
-partition heights and three channels make up ``H``. A die of 250 um height
-gives the following:
+The die's width is the column, the partition and the east strip, and its
+height is four partitions and three channels, with the width at 1.4 times
+the height. The channels take what the 1.4 to 1 outline leaves.
 
 .. list-table::
    :header-rows: 1
@@ -56,16 +54,19 @@ gives the following:
    * - Item
      - Value
    * - die
-     - 350 x 250 um
+     - 363.258 x 259.470 um (1.400 to 1)
    * - partition
-     - 295 x 57 um
+     - 317.952 x 59.940 um, four stacked at orientation R0, ``u_ant0``
+       north
    * - channels between partitions
-     - (250 - 4 x 57) / 3 = 7.3 um, within the 12 um limit
+     - 5.7 to 5.9 um, no rows, placement blocked, within the 12 um limit
    * - column
-     - 38 um wide, which is 9,060 / 250 = 36 um of area rounded up so that
-       the 16.72 um SRAMs sit beside a strip of logic
+     - 38.146 um wide, holding the top's logic at 33% row utilization and
+       both SRAMs stacked at its south end, mirrored so their pins face the
+       logic
    * - east strip
-     - 5 um wide, for the 1,036 buffers of the estimate ports
+     - 5.000 um wide (3.9 um of rows), for the buffers of the estimate
+       ports only
 
 Channels carry no cells. Every top port needs a buffer, so the estimate
 ports are buffered in the east strip and all other ports in the column.
@@ -73,37 +74,35 @@ ports are buffered in the east strip and all other ports in the column.
 Partition
 ---------
 
-The ingress and the lanes fill the west third of the partition, the twelve
-banks run in a row through the middle, and the egress sits against the
-east edge. Every SRAM pin is on the macro's west edge on M4, so each bank
-needs a logic channel on its pin side. The banks are placed in six facing
-pairs, one in orientation FN and one in N, so that the two banks of a pair
-share one pin channel. The bank logic (its registers, the read-modify-write
-adders, the write crossbar's output register and the readout slot select)
-is placed in that channel and in the strips beside the row.
+The ingress and the lanes fill the west of the partition, the twelve banks
+run in a row through the middle, and the egress sits against the east edge.
+The floorplan measures the ingress with the lanes, and the egress, by
+instance name, and gives each end the width that its cells need at the
+placement density, so the row starts where the lanes end. Every SRAM pin is
+on the macro's west edge on M4, so each bank needs a logic channel on its
+pin side. The banks are placed in six facing pairs, one mirrored (MY) and
+one not (R0), so that the two banks of a pair share one pin channel. The
+bank logic (its registers, the read-modify-write adders, the write
+crossbar's output register and the readout slot select) is placed in that
+channel and in the strips beside the row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 42 24
+   :widths: 40 60
 
    * - Item
-     - Derivation
      - Value
-   * - bank logic (*synthesis*)
-     - about 1,000 cells a bank, 120 um\ :sup:`2` / 0.63
-     - 190 um\ :sup:`2`
-   * - pin channel of a pair
-     - 2 x 190 / 33.6 um
-     - 11.3 um
+   * - ingress and lanes
+     - 5,518 um\ :sup:`2` of cells, west of the row
+   * - egress
+     - 1,000 um\ :sup:`2` of cells, east of the row
    * - bank row
-     - 12 x 8.36 + 6 x 11.3 um
-     - 168 um
+     - 138.3 to 285.8 um from the west edge, at 13.15 um from the south
+       edge
+   * - pin channel of a pair
+     - 7.83 um
    * - strips beside the row
-     - (57 - 33.6) / 2 um
-     - 11.7 um each
-
-With the ingress and the lanes in the west 98 um, about 30 um of the
-partition's width is left for the egress at the east edge.
+     - 13.2 um south and 13.2 um north of the banks
 
 Track budget
 ------------

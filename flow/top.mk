@@ -3,26 +3,28 @@
 TOP := $(BUILD)/vaduz_prs
 PARTITION_LEF ?= $(PART)/abstract/prs_antenna.lef
 PARTITION_LIB_SS ?= $(PART)/abstract/prs_antenna_ss.lib
+PARTITION_LIB_FF ?= $(PART)/abstract/prs_antenna_ff.lib
 top_scripts = flow/top/setup.tcl flow/top/$(1).tcl $(PNR_HOOK) tools/tools.mk
 TOP_VARS = $(DONT_USE_vaduz_prs) $(TOOL_VERSIONS)
 
-.PHONY: floorplan-vaduz_prs pins-vaduz_prs pdn-vaduz_prs place-vaduz_prs picture-vaduz_prs
+.PHONY: floorplan-vaduz_prs pins-vaduz_prs pdn-vaduz_prs place-vaduz_prs cts-vaduz_prs route-vaduz_prs \
+  picture-vaduz_prs picture-route-vaduz_prs shift-vaduz_prs
 
 # run_top_stage NAME SCRIPT
 define run_top_stage
 	@mkdir -p $(TOP)/reports
 	@echo "layout: vaduz_prs $(1)"
-	TOP_BUILD=$(TOP) PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SS=$(PARTITION_LIB_SS) \
+	TOP_BUILD=$(TOP) PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SS=$(PARTITION_LIB_SS) PARTITION_LIB_FF=$(PARTITION_LIB_FF) \
 	  DONT_USE='$(DONT_USE_vaduz_prs)' \
 	  $(PNR_RUN) $(TOP)/$(1).log $(2) > /dev/null 2>&1 || { tail -30 $(TOP)/$(1).log; exit 1; }
 	@grep -h "^vaduz_prs:" $(TOP)/$(1).log | grep -v " wrote " || true
 endef
 
-$(PARTITION_LIB_SS): $(PARTITION_LEF)
+$(PARTITION_LIB_SS) $(PARTITION_LIB_FF): $(PARTITION_LEF)
 	@test -f $@ || { echo "missing $@"; exit 1; }
 
 $(TOP)/floorplan.key: $(TOP)/synth.v $(PARTITION_LEF) $(PARTITION_LIB_SS) FORCE
-	$(call update_key,$@,$(TOP)/synth.v $(PARTITION_LEF) $(PARTITION_LIB_SS) constraints/vaduz_prs/*.sdc $(call top_scripts,floorplan),$(TOP_VARS))
+	$(call update_key,$@,$(TOP)/synth.v $(PARTITION_LEF) $(PARTITION_LIB_SS) constraints/vaduz_prs/*.sdc $(call top_scripts,floorplan) flow/partition/scan_swap.tcl,$(TOP_VARS))
 $(TOP)/1_floorplan.odb: $(TOP)/floorplan.key
 	$(call run_top_stage,1_floorplan,flow/top/floorplan.tcl)
 
@@ -37,21 +39,54 @@ $(TOP)/3_pdn.odb: $(TOP)/pdn.key
 	$(call run_top_stage,3_pdn,flow/top/pdn.tcl)
 
 $(TOP)/place.key: $(TOP)/3_pdn.odb FORCE
-	$(call update_key,$@,$(TOP)/3_pdn.def constraints/vaduz_prs/*.sdc /opt/signoff/sdc.tcl $(call top_scripts,place),$(TOP_VARS))
+	$(call update_key,$@,$(TOP)/3_pdn.def constraints/vaduz_prs/*.sdc /opt/signoff/sdc.tcl $(call top_scripts,place) flow/dft/stitch.tcl,$(TOP_VARS))
 $(TOP)/4_place.odb: $(TOP)/place.key
 	$(call run_top_stage,4_place,flow/top/place.tcl)
 
-# Draw the placed top
-$(TOP)/4_place.png: $(TOP)/4_place.odb scripts/layout_picture.tcl
-	@echo "image: vaduz_prs placement"
-	PICTURE_DEF=$(TOP)/4_place.def PICTURE_PNG=$@ PICTURE_LEFS=$(PARTITION_LEF) \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -log $(TOP)/4_place_picture.log \
-	  scripts/layout_picture.tcl > /dev/null 2>&1 || { tail -20 $(TOP)/4_place_picture.log; exit 1; }
+$(TOP)/cts.key: $(TOP)/4_place.odb $(PARTITION_LIB_FF) FORCE
+	$(call update_key,$@,$(TOP)/4_place.def $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) constraints/vaduz_prs/*.sdc /opt/signoff/sdc.tcl $(call top_scripts,cts),$(TOP_VARS))
+$(TOP)/5_cts.odb: $(TOP)/cts.key
+	$(call run_top_stage,5_cts,flow/top/cts.tcl)
+
+$(TOP)/route.key: $(TOP)/5_cts.odb FORCE
+	$(call update_key,$@,$(TOP)/5_cts.def $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) constraints/vaduz_prs/*.sdc /opt/signoff/sdc.tcl $(call top_scripts,route),$(TOP_VARS))
+$(TOP)/6_route.odb: $(TOP)/route.key
+	$(call run_top_stage,6_route,flow/top/route.tcl)
+
+# draw_top STAGE
+# The viewer leaves out cells less than a pixel high, so the die is drawn at
+# twice the width and averaged down, which keeps the cells and a small file.
+define draw_top
+	@echo "image: vaduz_prs $(1)"
+	PICTURE_DEF=$(TOP)/$(1).def PICTURE_PNG=$(TOP)/$(1)_full.png PICTURE_WIDTH=2400 PICTURE_LEFS=$(PARTITION_LEF) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -log $(TOP)/$(1)_picture.log \
+	  scripts/layout_picture.tcl > /dev/null 2>&1 || { tail -20 $(TOP)/$(1)_picture.log; exit 1; }
+	python3 scripts/shrink_picture.py $(TOP)/$(1)_full.png $@ 2
+	@rm -f $(TOP)/$(1)_full.png
+endef
+
+$(TOP)/4_place.png: $(TOP)/4_place.odb scripts/layout_picture.tcl scripts/shrink_picture.py
+	$(call draw_top,4_place)
+
+$(TOP)/6_route.png: $(TOP)/6_route.odb scripts/layout_picture.tcl scripts/shrink_picture.py
+	$(call draw_top,6_route)
+
+# Shift through the top's chains with the partition netlist linked in
+include tools/scan_shift.mk
+PARTITION_SCAN ?= $(BUILD)/dft/prs_antenna
+TOP_SHIFT_STAGE ?= 6_route
+shift-vaduz_prs: $(TOP)/$(TOP_SHIFT_STAGE).odb
+	SCAN_SHIFT_SIM='$(SCAN_SHIFT_SIM)' python3 scripts/scan_shift/run.py --models $(PLATFORM_DIR)/verilog/stdcell \
+	  --out $(TOP)/shift --netlist $(TOP)/$(TOP_SHIFT_STAGE).v --chains $(TOP)/reports/scan_chains.rpt \
+	  --partition prs_antenna $(PARTITION_SCAN)/scan.v $(PARTITION_SCAN)/reports/scan_chains.rpt
 
 floorplan-vaduz_prs: $(TOP)/1_floorplan.odb
 pins-vaduz_prs: $(TOP)/2_pins.odb
 pdn-vaduz_prs: $(TOP)/3_pdn.odb
 place-vaduz_prs: $(TOP)/4_place.odb
+cts-vaduz_prs: $(TOP)/5_cts.odb
+route-vaduz_prs: $(TOP)/6_route.odb
 picture-vaduz_prs: $(TOP)/4_place.png
+picture-route-vaduz_prs: $(TOP)/6_route.png
 
-FLOW_TARGETS += floorplan-vaduz_prs place-vaduz_prs picture-vaduz_prs
+FLOW_TARGETS += floorplan-vaduz_prs place-vaduz_prs picture-vaduz_prs cts-vaduz_prs route-vaduz_prs picture-route-vaduz_prs

@@ -11,3 +11,11 @@ p09,prs_antenna,global route,13.2,0.0,-8.8,1,,,,none,p08_row_by_area.rst
 p10,prs_antenna,global route,11.6,0.0,-8.8,18,,11968,58930 placed with taps,none,p08_row_by_area.rst
 p11,prs_antenna,global route,15.8,0.0,-8.8,24,,11964,55662 placed without taps,none,p08_row_by_area.rst
 t01,vaduz_prs,synthesis,,,,,,4463,19464 synthesized,none,
+t02,vaduz_prs,place,-26.0,-26.0,20.6,,,3012,27190 placed,none,t02_scan_strip.rst
+t03,vaduz_prs,clock tree,11.0,0.0,-23.4,,,,,none,t03_tree_standin.rst
+t04,vaduz_prs,detailed route,6.5,0.0,9.6,0,1,3296,30214 placed,none,t04_route.rst
+t05,vaduz_prs,detailed route,4.9,0.0,2.1,0,0,3335,30190 placed,none,t04_route.rst
+t06,vaduz_prs,detailed route,4.6,0.0,1.7,0,0,3339,30287 placed,none,t06_modes.rst
+t07,vaduz_prs,detailed route,5.1,0.0,7.4,0,0,3342,30440 placed,none,t06_modes.rst
+t08,vaduz_prs,detailed route,5.2,0.0,8.3,0,0,3353,30707 placed,none,t06_modes.rst
+t09,vaduz_prs,detailed route,5.2,0.0,8.3,0,0,3353,30707 placed,none,t06_modes.rst

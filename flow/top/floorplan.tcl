@@ -85,6 +85,9 @@ foreach inst $partitions {
 
 # Place the SRAMs at the column's south end
 # Both are mirrored so that their pins, on the macro's west edge in R0, face the column's logic.
+# A halo's height lies between them, because the upper SRAM's lowest pin sits 48 nm above
+# its edge and its wire broke M4 spacing to the lower SRAM when the two abutted.
+set sram_gap 1.08
 set sram_y $core_y0
 foreach master_name {fakeram_256x64 fakeram_256x128} {
     set srams [insts_of_master $master_name]
@@ -95,7 +98,7 @@ foreach master_name {fakeram_256x64 fakeram_256x128} {
     place_macro -macro_name [$sram getName] -location [list $core_x0 $sram_y] -orientation MY
     $sram setPlacementStatus FIRM
     set box [$sram getBBox]
-    set sram_y [um [$box yMax]]
+    set sram_y [expr {[um [$box yMax]] + $sram_gap}]
     stage_log "[$sram getName] ($master_name) at [format {%.3f %.3f} [um [$box xMin]] [um [$box yMin]]] MY"
 }
 
@@ -162,6 +165,9 @@ foreach row [$block getRows] {
 if {$untapped > 0} {
     error "$untapped row pieces start without a tap"
 }
+
+# Swap the flops for scan flops
+source flow/partition/scan_swap.tcl
 
 # Report the plan
 set file [open $reports/1_floorplan.rpt w]

@@ -1,0 +1,127 @@
+# Top level clock tree
+
+source flow/top/setup.tcl
+
+read_stage 4_place {ss ff}
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Keep the port buffers through repair
+keep_port_buffers
+
+# Build the tree
+# Without a skew bound the tree builder spends skew on timing, and it left the top's
+# registers 90 ps ahead of the partitions' own sinks.
+clock_tree_synthesis -max_skew 30
+
+# Time the tree
+# Port budgets count from the mean arrival at the registers once the tree is built.
+set ::clock_tree_built 1
+read_modes {ss ff}
+estimate_parasitics -placement
+
+# Delay clk_reg to the core registers' latency
+# In scan test both clocks come from the tester in phase, so every path from a
+# clk_reg flop to a clk_core flop misses hold by the difference in latency. A
+# chain of buffers at the clk_reg port brings its registers to the core's mean.
+set core_mean [mean_clock_arrival clk_core ss]
+set reg_mean [mean_clock_arrival clk_reg ss]
+set port_box [[$block findBTerm clk_reg] getBBox]
+set port_x [expr {min(max([um [$port_box xMin]], [um [[$block getCoreArea] xMin]] + 1.0), [um [[$block getCoreArea] xMax]] - 1.0)}]
+set port_y [expr {[um [[$block getCoreArea] yMin]] + 1.0}]
+set delays 0
+while {$reg_mean < $core_mean - 10.0} {
+    if {$delays == 40} {
+        error "clk_reg is still [format %.1f [expr {$core_mean - $reg_mean}]] ps ahead of clk_core after $delays buffers"
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net clk_reg -location [list $port_x $port_y] \
+        -buffer_name clk_reg_delay -net_name clk_reg_delay
+    incr delays
+    estimate_parasitics -placement
+    set reg_mean [mean_clock_arrival clk_reg ss]
+}
+stage_log [format "clk_reg delayed by %d buffers, mean %.1f ps against clk_core's %.1f ps" $delays $reg_mean $core_mean]
+
+# Find the register behind the root gate's enable
+set gate [$block findInst u_root_gate.u_icg]
+set early [$block findInst [early_register]]
+
+# Clock the enable register ahead of the tree
+# From a balanced leaf the enable reaches the gate, which sits near the root, too
+# late, and from the gate's own clock the register's input logic is too long. The
+# register takes the tap of its own branch that leaves the most slack on the worse
+# of the two paths.
+set clock_pin [$early findITerm CLK]
+set taps {}
+set net [$clock_pin getNet]
+while {$net ne "NULL"} {
+    lappend taps $net
+    set driver [net_driver $net]
+    if {$driver eq {} || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+}
+set data_pin [get_pins [$early getName]/D]
+set enable_pin [get_pins [$gate getName]/ENA]
+set best {}
+foreach tap $taps {
+    $clock_pin disconnect
+    $clock_pin connect $tap
+    estimate_parasitics -placement
+    set slacks [list [endpoint_slack $data_pin ss] [endpoint_slack $enable_pin ss]]
+    stage_log "enable register on [$tap getName]: input slack [lindex $slacks 0], enable slack [lindex $slacks 1]"
+    if {$best eq {} || [tcl::mathfunc::min {*}$slacks] > [lindex $best 1]} {
+        set best [list $tap [tcl::mathfunc::min {*}$slacks]]
+    }
+}
+set early_clock [lindex $best 0]
+$clock_pin disconnect
+$clock_pin connect $early_clock
+estimate_parasitics -placement
+set offsets [list [$early getName]]
+stage_log "[$early getName] clocked from [$early_clock getName]"
+
+# Hold the early register's scan bit for half a cycle
+# Its chain successor is clocked later than the register, which no hold repair
+# should pay for. A latch open while the early clock is low passes the bit after
+# the falling edge, as the lockup latches between clock domains do.
+set scan_out [[$early findITerm QN] getNet]
+foreach iterm [$scan_out getITerms] {
+    if {$early_clock eq [lindex $taps 0] || [[$iterm getMTerm] getName] ne "SI"} continue
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] scan_lockup_root]
+    $latch setLocation [[$early getBBox] xMin] [[$early getBBox] yMin]
+    $latch setPlacementStatus PLACED
+    set latch_out [odb::dbNet_create $block scan_lockup_root_q]
+    [$latch findITerm D] connect $scan_out
+    [$latch findITerm CLK] connect $early_clock
+    [$latch findITerm Q] connect $latch_out
+    $iterm disconnect
+    $iterm connect $latch_out
+    stage_log "scan_lockup_root passes [$early getName] on to [[$iterm getInst] getName]"
+}
+estimate_parasitics -placement
+
+# Report the tree
+foreach corner {ss ff} {
+    report_clock_tree 5_cts_tree $corner $offsets
+}
+
+# Repair setup, then hold with a margin
+repair_design {*}$::repair_design_options
+repair_timing -setup
+report_checks -path_delay min -group_path_count 40 -format end > $reports/5_cts_hold_before.rpt
+repair_timing -hold -hold_margin 10
+
+# Legalize
+detailed_placement
+check_placement -verbose
+check_strip
+estimate_parasitics -placement
+
+# Report
+foreach corner {ss ff} {
+    report_clock_tree 5_cts $corner $offsets
+}
+report_utilization 5_cts
+report_stage_timing 5_cts
+
+write_stage 5_cts

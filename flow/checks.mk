@@ -1,0 +1,125 @@
+# Project checks beside sign-off
+
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+SIGNOFF_RUNS := $(BUILD)/signoff
+CHECK_THREADS ?= 3
+CHECK_TIMEOUT ?= 3600
+CHECK_TIMER ?= sta -no_init -exit
+CHECK_OPENROAD ?= openroad -exit -no_init -no_splash -threads 1 -log
+CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+POWER_WINDOW_NS ?= 1500 2500
+export CHECK_SIM CHECK_SIM_ACTIVITY
+export CHECK_RESULTS := $(CHECKS)
+
+# Inputs
+# The checks read the final netlists and parasitics of the sign-off runs.
+# With CHECK_INPUTS=placed they read netlists written from the placed
+# layouts, and with CHECK_INPUTS=synth the synthesized netlists, both with no
+# parasitics and no clock tree, which the checks say in their output.
+CHECK_INPUTS ?= final
+ifeq ($(CHECK_INPUTS),placed)
+CHECK_NETLIST_prs_antenna ?= $(CHECKS)/placed/prs_antenna.v
+CHECK_NETLIST_vaduz_prs ?= $(CHECKS)/placed/vaduz_prs.v
+else ifeq ($(CHECK_INPUTS),synth)
+CHECK_NETLIST_prs_antenna ?= $(BUILD)/prs_antenna/synth.v
+CHECK_NETLIST_vaduz_prs ?= $(BUILD)/vaduz_prs/synth.v
+endif
+ifneq ($(filter placed synth,$(CHECK_INPUTS)),)
+CHECK_PARASITICS_prs_antenna ?=
+CHECK_PARASITICS_vaduz_prs ?=
+CHECK_CLOCK_TREE ?= 0
+else
+CHECK_NETLIST_prs_antenna ?= $(SIGNOFF_RUNS)/prs_antenna/layout/final.v
+CHECK_NETLIST_vaduz_prs ?= $(SIGNOFF_RUNS)/vaduz_prs/layout/final.v
+CHECK_PARASITICS_prs_antenna ?= $(SIGNOFF_RUNS)/prs_antenna/parasitics
+CHECK_PARASITICS_vaduz_prs ?= $(SIGNOFF_RUNS)/vaduz_prs/parasitics
+CHECK_CLOCK_TREE ?= 1
+endif
+CHECK_NETLISTS := $(CHECK_NETLIST_prs_antenna) $(CHECK_NETLIST_vaduz_prs)
+# Only the netlists written here are prerequisites, so that a check reports a
+# missing netlist itself and never starts a flow step.
+CHECK_BUILT_NETLISTS = $(filter $(CHECKS)/placed/%,$(CHECK_NETLISTS))
+PLACED_DEF_prs_antenna ?= $(BUILD)/prs_antenna/2_place.def
+PLACED_DEF_vaduz_prs ?= $(BUILD)/vaduz_prs/4_place.def
+FLOORPLAN_DEF_prs_antenna ?= $(BUILD)/prs_antenna/1_floorplan.def
+CHECK_PARTITION_LEF ?= $(BUILD)/prs_antenna/abstract/prs_antenna.lef
+CHECK_REPORT_prs_antenna ?= $(SIGNOFF_RUNS)/prs_antenna/report.json
+CHECK_REPORT_vaduz_prs ?= $(SIGNOFF_RUNS)/vaduz_prs/report.json
+
+# Run every check, one at a time because each takes the thread budget
+# With make -k a failed check does not stop the others.
+CHECK_NAMES := flat_timing clock_tree vt_share gated_flops floorplan_targets ir_rule power_ratios reset_xcheck
+.PHONY: checks $(addprefix check-,$(CHECK_NAMES))
+.NOTPARALLEL: checks
+checks: $(addprefix check-,$(CHECK_NAMES))
+
+# run_check NAME ARGUMENTS
+define run_check
+	@mkdir -p $(CHECKS)
+	@echo "check: $(1) on $(CHECK_INPUTS) inputs"
+	timeout $(CHECK_TIMEOUT) python3 scripts/checks/$(1).py $(2)
+endef
+
+LEVEL_ARGUMENTS = --partition-netlist $(CHECK_NETLIST_prs_antenna) --top-netlist $(CHECK_NETLIST_vaduz_prs)
+TIMING_ARGUMENTS = $(LEVEL_ARGUMENTS) --clock-tree $(CHECK_CLOCK_TREE) --timer '$(CHECK_TIMER)' \
+  --parallel $(CHECK_THREADS) --partition-parasitics '$(CHECK_PARASITICS_prs_antenna)' \
+  --top-parasitics '$(CHECK_PARASITICS_vaduz_prs)'
+
+# Write a netlist from each placed layout
+# Nothing here depends on a file that the flow builds, so that a check never
+# starts a layout step.
+$(CHECKS)/placed/prs_antenna.v: $(PLACED_DEF_prs_antenna) scripts/checks/def_netlist.tcl
+	@mkdir -p $(dir $@)
+	CHECK_DEF=$< CHECK_NETLIST=$@ CHECK_EXTRA_LEFS= \
+	  $(CHECK_OPENROAD) $(CHECKS)/placed/prs_antenna.log scripts/checks/def_netlist.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(CHECKS)/placed/prs_antenna.log; exit 1; }
+
+$(CHECKS)/placed/vaduz_prs.v: $(PLACED_DEF_vaduz_prs) scripts/checks/def_netlist.tcl
+	@test -f $(CHECK_PARTITION_LEF) || { echo "missing $(CHECK_PARTITION_LEF)"; exit 1; }
+	@mkdir -p $(dir $@)
+	CHECK_DEF=$< CHECK_NETLIST=$@ CHECK_EXTRA_LEFS=$(CHECK_PARTITION_LEF) \
+	  $(CHECK_OPENROAD) $(CHECKS)/placed/vaduz_prs.log scripts/checks/def_netlist.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(CHECKS)/placed/vaduz_prs.log; exit 1; }
+
+# Copy the cell models for every threshold voltage
+# The PDK ships RVT models only, and the other flavors behave alike.
+$(CHECKS)/sim/cells.v:
+	@mkdir -p $(dir $@)
+	for vt in R L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v || exit 1; \
+	done > $@
+
+# Flat timing and the clock tree
+check-flat_timing: $(CHECK_BUILT_NETLISTS)
+	$(call run_check,flat_timing,$(TIMING_ARGUMENTS) --out $(CHECKS)/flat_timing)
+
+check-clock_tree: $(CHECK_BUILT_NETLISTS)
+	$(call run_check,clock_tree,$(TIMING_ARGUMENTS) --out $(CHECKS)/clock_tree)
+
+# Cell counts
+check-vt_share: $(CHECK_BUILT_NETLISTS)
+	$(call run_check,vt_share,$(LEVEL_ARGUMENTS))
+
+check-gated_flops: $(CHECK_BUILT_NETLISTS)
+	$(call run_check,gated_flops,$(LEVEL_ARGUMENTS))
+
+# Floorplan targets on the placed layouts
+check-floorplan_targets:
+	$(call run_check,floorplan_targets,--partition-floorplan $(FLOORPLAN_DEF_prs_antenna) \
+	  --partition-placed $(PLACED_DEF_prs_antenna) --top-placed $(PLACED_DEF_vaduz_prs) \
+	  --partition-lef $(CHECK_PARTITION_LEF))
+
+# IR drop of both levels from the sign-off runs
+check-ir_rule:
+	$(call run_check,ir_rule,--partition-report $(CHECK_REPORT_prs_antenna) --top-report $(CHECK_REPORT_vaduz_prs))
+
+# Simulated power and reset
+check-power_ratios: $(CHECK_BUILT_NETLISTS) $(CHECKS)/sim/cells.v
+	$(call run_check,power_ratios,$(TIMING_ARGUMENTS) --cell-models $(CHECKS)/sim/cells.v \
+	  --window $(POWER_WINDOW_NS) --out $(CHECKS)/power_ratios)
+
+check-reset_xcheck: $(CHECK_BUILT_NETLISTS) $(CHECKS)/sim/cells.v
+	$(call run_check,reset_xcheck,$(LEVEL_ARGUMENTS) --cell-models $(CHECKS)/sim/cells.v \
+	  --out $(CHECKS)/reset_xcheck)

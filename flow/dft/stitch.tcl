@@ -14,6 +14,7 @@ if {$::dft_level ni {partition top}} {
 if {![info exists ::dft_domain_order]} { set ::dft_domain_order {clk_reg clk_core} }
 if {![info exists ::dft_lockup_cell]} { set ::dft_lockup_cell DLLx1_ASAP7_75t_R }
 if {![info exists ::dft_buffer_cell]} { set ::dft_buffer_cell BUFx2_ASAP7_75t_R }
+if {![info exists ::dft_out_gate_cell]} { set ::dft_out_gate_cell AND2x2_ASAP7_75t_R }
 foreach cell [list $::dft_lockup_cell $::dft_buffer_cell] {
     if {[$::dft_db findMaster $cell] eq "NULL"} { error "scan: no cell $cell" }
 }
@@ -286,6 +287,8 @@ for {set chain 0} {$chain < $::dft_chains} {incr chain} {
 # Each scan port gets a buffer of its own beside its pin, so that the port's
 # wire never loads a functional net. SDFH flops have only QN, so every flop
 # inverts and a chain of odd length inverts the pattern.
+set dft_scan_en_net [[$::dft_block findBTerm scan_en] getNet]
+if {$dft_scan_en_net eq "NULL"} { error "scan: scan_en drives nothing" }
 set dft_lockups {}
 set dft_report {}
 for {set chain 0} {$chain < $::dft_chains} {incr chain} {
@@ -374,10 +377,13 @@ for {set chain 0} {$chain < $::dft_chains} {incr chain} {
             foreach net $tie { dft_remove_dead_driver $net }
         }
     }
+    # Gate the chain's end with scan_en, so that scan_out is 0 in functional
+    # use as the interface requires, whatever the last flop holds after reset.
     lassign [dft_center $out_term] x y
-    set buffer [dft_cell $::dft_buffer_cell scan_out_buffer_$port $x $y]
-    [$buffer findITerm A] connect $previous_net
-    [$buffer findITerm Y] connect $out_net
+    set gate [dft_cell $::dft_out_gate_cell scan_out_gate_$port $x $y]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $dft_scan_en_net
+    [$gate findITerm Y] connect $out_net
     set wire [expr {$wire + abs($x - $previous_x) + abs($y - $previous_y)}]
 
     set line [format "chain %d length %d inverting %d lockups %d wire_um %.0f longest_hop_um %.0f domains {%s} first %s last %s" \

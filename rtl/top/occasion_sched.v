@@ -808,9 +808,13 @@ module occasion_sched #(
   assign new_rep = (setup_sym == 4'd0) & ~setup_first;
 
   // Root clock gate enable, one cycle ahead of the gated logic
+  // The request is built from registers only (the start condition stands in
+  // for the next state), so that its register can be clocked ahead of the
+  // balanced tree and still meet setup.
   reg [2:0] linger;
   reg       root_enable_q;
-  wire      root_wanted = (state_next != S_IDLE) | (retire_next != R_IDLE) | reg_pending |
+  wire      root_wanted = (state != S_IDLE) | (retire != R_IDLE) |
+                          (run & ready_all & ~bist_running) | reg_pending |
                           ~ready_all | ~(&idle_q) | mbist_en | ~rst_n;
 
   always @(posedge clk) begin

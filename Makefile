@@ -44,6 +44,7 @@ export DONT_USE_vaduz_prs := $(DONT_USE_COMMON)
 export CORE_UTILIZATION ?= 0.63
 export PLACE_DENSITY ?= 0.68
 export ROUTING_ADJUSTMENT ?= 0.25
+export ROUTER_M6_ADJUSTMENT ?= 0.10
 
 # Content stamps: a stage runs again only when the content of its inputs
 # changes. The key file is rewritten only when its sum changes.
@@ -57,7 +58,7 @@ rtl_files = $(shell test -f $(1) && sed -e 's://.*::' -e '/^[+-]/d' -e '/^\s*$$/
 
 .DELETE_ON_ERROR:
 .PHONY: flow synth-prs_antenna floorplan-prs_antenna place-prs_antenna groute-prs_antenna \
-  abstract-prs_antenna synth-vaduz_prs check-floorplan clean FORCE
+  cts-prs_antenna route-prs_antenna abstract-prs_antenna synth-vaduz_prs check-floorplan pictures clean FORCE
 
 # Synthesis
 SYNTH_INPUTS = tools/synth.tcl tools/tools.mk constraints/$(1)/*.sdc /opt/signoff/sdc.tcl $(call rtl_files,$(2))
@@ -91,7 +92,7 @@ synth-vaduz_prs: $(BUILD)/vaduz_prs/synth.v
 PART := $(BUILD)/prs_antenna
 PART_COMMON := flow/partition/read.tcl $(PNR_HOOK) tools/tools.mk
 FLOORPLAN_SCRIPTS := $(addprefix flow/partition/,floorplan.tcl power.tcl pins.tcl scan_swap.tcl)
-PART_VARS = $(CORE_UTILIZATION) $(PLACE_DENSITY) $(ROUTING_ADJUSTMENT) $(DONT_USE_prs_antenna) $(TOOL_VERSIONS)
+PART_VARS = $(CORE_UTILIZATION) $(PLACE_DENSITY) $(ROUTING_ADJUSTMENT) $(ROUTER_M6_ADJUSTMENT) $(DONT_USE_prs_antenna) $(TOOL_VERSIONS)
 export DONT_USE := $(DONT_USE_prs_antenna)
 export PNR_HOOK
 
@@ -108,21 +109,44 @@ $(PART)/1_floorplan.odb: $(PART)/floorplan.key
 	$(call run_stage,1_floorplan,flow/partition/floorplan.tcl)
 
 $(PART)/place.key: $(PART)/1_floorplan.odb FORCE
-	$(call update_key,$@,$(PART)/1_floorplan.def constraints/prs_antenna/*.sdc $(PART_COMMON) flow/partition/place.tcl flow/partition/layers.tcl,$(PART_VARS))
+	$(call update_key,$@,$(PART)/1_floorplan.def constraints/prs_antenna/*.sdc $(PART_COMMON) flow/partition/place.tcl flow/partition/layers.tcl flow/dft/stitch.tcl,$(PART_VARS))
 $(PART)/2_place.odb: $(PART)/place.key
 	$(call run_stage,2_place,flow/partition/place.tcl)
 
+# layout_image STAGE
+define layout_image
+	IMAGE_DEF=$(PART)/$(1).def IMAGE_PNG=$(PART)/reports/$(1)_layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads $(THREADS) -log $(PART)/$(1)_image.log \
+	  flow/partition/layout_image.tcl > /dev/null 2>&1 || { tail -20 $(PART)/$(1)_image.log; exit 1; }
+	python3 flow/partition/shrink_image.py $(PART)/reports/$(1)_layout_full.png $(PART)/reports/$(1)_layout.png 2
+endef
+
+IMAGE_SCRIPTS := flow/partition/layout_image.tcl flow/partition/shrink_image.py
 $(PART)/groute.key: $(PART)/2_place.odb FORCE
-	$(call update_key,$@,$(PART)/2_place.def constraints/prs_antenna/*.sdc $(PART_COMMON) flow/partition/groute.tcl flow/partition/layers.tcl flow/partition/layout_image.tcl scripts/congestion_map.py,$(PART_VARS))
+	$(call update_key,$@,$(PART)/2_place.def constraints/prs_antenna/*.sdc $(PART_COMMON) flow/partition/groute.tcl flow/partition/layers.tcl flow/partition/route_layers.tcl $(IMAGE_SCRIPTS) scripts/congestion_map.py,$(PART_VARS))
 $(PART)/3_groute.odb: $(PART)/groute.key
 	$(call run_stage,3_groute,flow/partition/groute.tcl)
+	@grep -h "^3_groute:" $(PART)/3_groute.log
 	@echo "image: prs_antenna congestion and layout"
 	python3 scripts/congestion_map.py $(PART)/3_groute.def $(PART)/3_groute.guide $(PART)/reports/3_groute_congestion.rpt \
-	  $(ROUTING_ADJUSTMENT) "$(CELL_LEFS)" $(PART)/reports/3_groute_congestion.png
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) -log $(PART)/3_groute_image.log \
-	  flow/partition/layout_image.tcl > /dev/null 2>&1 || { tail -20 $(PART)/3_groute_image.log; exit 1; }
+	  $(ROUTING_ADJUSTMENT),M6=$(ROUTER_M6_ADJUSTMENT) "$(CELL_LEFS)" $(PART)/reports/3_groute_congestion.png
+	$(call layout_image,3_groute)
 
-ABSTRACT_SOURCE ?= 2_place
+$(PART)/cts.key: $(PART)/3_groute.odb FORCE
+	$(call update_key,$@,$(PART)/3_groute.def constraints/prs_antenna/*.sdc $(PART_COMMON) flow/partition/cts.tcl flow/partition/layers.tcl flow/partition/route_layers.tcl,$(PART_VARS))
+$(PART)/4_cts.odb: $(PART)/cts.key
+	$(call run_stage,4_cts,flow/partition/cts.tcl)
+	@grep -hE "^4_cts (ss|ff)" $(PART)/4_cts.log
+
+$(PART)/route.key: $(PART)/4_cts.odb FORCE
+	$(call update_key,$@,$(PART)/4_cts.def constraints/prs_antenna/*.sdc $(PART_COMMON) flow/partition/route.tcl flow/partition/layers.tcl flow/partition/route_layers.tcl $(IMAGE_SCRIPTS),$(PART_VARS))
+$(PART)/5_route.odb: $(PART)/route.key
+	$(call run_stage,5_route,flow/partition/route.tcl)
+	@grep -hE "^5_route" $(PART)/5_route.log
+	@echo "image: prs_antenna routed layout"
+	$(call layout_image,5_route)
+
+ABSTRACT_SOURCE ?= 5_route
 $(PART)/abstract.key: $(PART)/$(ABSTRACT_SOURCE).odb FORCE
 	$(call update_key,$@,$(PART)/$(ABSTRACT_SOURCE).def constraints/prs_antenna/func.sdc constraints/prs_antenna/interface.sdc $(PART_COMMON) flow/partition/abstract.tcl,$(PART_VARS))
 # Each corner's view is written in a session of its own.
@@ -131,13 +155,21 @@ $(PART)/abstract/prs_antenna.lef: $(PART)/abstract.key
 	@for corner in ss tt ff; do \
 	  echo "layout: prs_antenna abstract $$corner"; \
 	  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner \
-	  $(PNR_RUN) $(PART)/4_abstract_$$corner.log flow/partition/abstract.tcl > /dev/null 2>&1 \
-	    || { tail -30 $(PART)/4_abstract_$$corner.log; exit 1; }; \
+	  $(PNR_RUN) $(PART)/6_abstract_$$corner.log flow/partition/abstract.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(PART)/6_abstract_$$corner.log; exit 1; }; \
 	done
+
+# Pictures for the run records
+pictures: $(PART)/3_groute.odb $(PART)/5_route.odb
+	cp $(PART)/reports/3_groute_layout.png runs/prs_antenna_groute_layout.png
+	cp $(PART)/reports/3_groute_congestion.png runs/prs_antenna_groute_congestion.png
+	cp $(PART)/reports/5_route_layout.png runs/prs_antenna_route_layout.png
 
 floorplan-prs_antenna: $(PART)/1_floorplan.odb
 place-prs_antenna: $(PART)/2_place.odb
 groute-prs_antenna: $(PART)/3_groute.odb
+cts-prs_antenna: $(PART)/4_cts.odb
+route-prs_antenna: $(PART)/5_route.odb
 abstract-prs_antenna: $(PART)/abstract/prs_antenna.lef
 
 # Floorplan check on the placed partition
@@ -147,8 +179,11 @@ check-floorplan: $(PART)/2_place.odb
 
 # Everything that exists, in order
 FLOW_TARGETS := synth-prs_antenna floorplan-prs_antenna place-prs_antenna check-floorplan \
-  groute-prs_antenna abstract-prs_antenna synth-vaduz_prs
+  groute-prs_antenna cts-prs_antenna route-prs_antenna abstract-prs_antenna synth-vaduz_prs
 -include flow/top.mk
+include flow/gds.mk
+include tools/eqcheck.mk
+include flow/checks.mk
 include ci.mk
 flow: $(FLOW_TARGETS)
 

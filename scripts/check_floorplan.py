@@ -9,6 +9,7 @@ UTILIZATION_RANGE = (55.0, 70.0)
 HALO_X = 1.08
 HALO_Y = 0.54
 MIN_CHANNEL = 4.0
+PIN_CLEARANCE = 0.005
 TOP_LAYER = 6
 PIN_LAYERS = {"M4", "M5", "M6"}
 BANK = "fakeregfile_128x64"
@@ -19,8 +20,10 @@ SCAN_FLOPS = re.compile(r"^SDF[HL]x")
 
 def read_sizes(lef_files):
     sizes = {}
+    pins = {}
     for path in lef_files:
         macro = None
+        pin = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
@@ -28,11 +31,15 @@ def read_sizes(lef_files):
                     macro = words[1]
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+                elif len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and len(words) >= 5 and words[0] == "RECT":
+                    pins.setdefault(macro, {}).setdefault(pin, tuple(float(value) for value in words[1:5]))
+    return sizes, pins
 
 
 def read_def(path):
-    design = {"components": [], "pins": [], "rows": [], "special_layers": set(), "route_layers": set()}
+    design = {"components": [], "pins": [], "rows": [], "special_layers": set(), "route_layers": set(), "tracks": {}}
     section = None
     pin = None
     with open(path) as text:
@@ -45,6 +52,8 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [float(value) for value in re.findall(r"-?\d+", line)]
                 design["die"] = numbers[:4]
+            elif words[0] == "TRACKS":
+                design["tracks"][(words[1], words[-2])] = (float(words[2]), int(words[4]), float(words[6]))
             elif words[0] == "ROW":
                 design["rows"].append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
             elif words[0] in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS") and len(words) > 1:
@@ -84,7 +93,7 @@ def main():
         print("FAIL no cell LEFs in CELL_LEFS")
         return 1
     print(f"reading {len(lef_files)} LEF files")
-    sizes = read_sizes(lef_files)
+    sizes, macro_pins = read_sizes(lef_files)
     print(f"reading {sys.argv[1]}")
     design = read_def(sys.argv[1])
     dbu = design["dbu"]
@@ -148,6 +157,25 @@ def main():
         if pair + 1 < len(banks) // 2:
             gap = banks[2 * pair + 2][0] - (east[0] + bank_width)
             check(abs(gap) < 0.01, f"pairs {pair} and {pair + 1} stand back to back ({gap:.3f} um)")
+
+    # Bank pins on M4 tracks and clear of M5 tracks
+    if banks and ("X", "M5") in design["tracks"] and ("Y", "M4") in design["tracks"]:
+        m5_origin, _, m5_step = (value / dbu for value in design["tracks"][("X", "M5")])
+        m4_origin, _, m4_step = (value / dbu for value in design["tracks"][("Y", "M4")])
+        pin_x0, pin_y0, pin_x1, pin_y1 = macro_pins[BANK]["rdata_out[0]"]
+        for bank_x, bank_y, orient, bank_name in banks:
+            if orient in ("FN", "S"):
+                column = (bank_x + bank_width - pin_x1, bank_x + bank_width - pin_x0)
+            else:
+                column = (bank_x + pin_x0, bank_x + pin_x1)
+            below = m5_origin + ((column[0] - m5_origin) // m5_step) * m5_step
+            clearance = min(column[0] - below, below + m5_step - column[1])
+            check(clearance >= PIN_CLEARANCE, f"{bank_name} pin column {clearance * 1000:.0f} nm clear of the M5 tracks")
+            centre = bank_y + (pin_y0 + pin_y1) / 2
+            offset = (centre - m4_origin) % m4_step
+            check(min(offset, m4_step - offset) < 0.001, f"{bank_name} pins on M4 tracks")
+    else:
+        check(False, "M4 and M5 tracks in the DEF")
 
     # Keep-outs around the banks
     intruders = []

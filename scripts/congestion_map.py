@@ -98,8 +98,13 @@ def main():
     if len(sys.argv) != 7:
         print("usage: congestion_map.py DEF GUIDES CONGESTION_REPORT ADJUSTMENT LEFS OUT.png")
         return 1
-    def_path, guide_path, report_path, adjustment, lef_list, out_path = sys.argv[1:]
-    adjustment = float(adjustment)
+    def_path, guide_path, report_path, adjustment_text, lef_list, out_path = sys.argv[1:]
+    # ADJUSTMENT is one share for every layer, optionally followed by LAYER=SHARE overrides
+    parts = adjustment_text.split(",")
+    adjustments = {layer: float(parts[0]) for layer in LAYERS}
+    for part in parts[1:]:
+        layer, share = part.split("=")
+        adjustments[layer] = float(share)
     print(f"reading {def_path}")
     die, macros = read_def(def_path)
     sizes = read_sizes(lef_list.split(), {master for master, _, _ in macros})
@@ -130,7 +135,7 @@ def main():
     # Divide by the tracks left after the adjustment and the macro blockages
     ratio = numpy.zeros((rows, columns))
     for layer, (_, pitch) in LAYERS.items():
-        capacity = numpy.full((rows, columns), gcell / pitch * (1 - adjustment))
+        capacity = numpy.full((rows, columns), gcell / pitch * (1 - adjustments[layer]))
         if layer in BLOCKED_UNDER_MACROS:
             for master, x, y in macros:
                 width, height = sizes[master]
@@ -139,6 +144,21 @@ def main():
             layer_ratio = numpy.where(capacity > 0, demand[layer] / capacity, numpy.where(demand[layer] > 0, 2.0, 0.0))
         ratio = numpy.maximum(ratio, layer_ratio)
         print(f"{layer}: busiest gcell edge {demand[layer].max():.0f} nets, {layer_ratio.max() * 100:.0f}% of its tracks")
+
+    # Sum the horizontal demand across the bank row, beside it and over it
+    banks = [(x, y, x + sizes[master][0], y + sizes[master][1]) for master, x, y in macros]
+    if banks:
+        row_x0, row_y0 = min(box[0] for box in banks), min(box[1] for box in banks)
+        row_x1, row_y1 = max(box[2] for box in banks), max(box[3] for box in banks)
+        bands = {"south strip": (0, row_y0 // gcell), "over the row": (-(-row_y0 // gcell), row_y1 // gcell),
+                 "north strip": (-(-row_y1 // gcell), rows)}
+        for name, (first, last) in bands.items():
+            sums = {layer: demand[layer][first:last, row_x0 // gcell:row_x1 // gcell].sum(axis=0)
+                    for layer, (direction, _) in LAYERS.items() if direction == "h"}
+            column = max(range(len(sums["M6"])), key=lambda index: sum(total[index] for total in sums.values()))
+            x = (row_x0 // gcell + column) * gcell / 1000
+            figures = ", ".join(f"{layer} {total[column]:.0f}" for layer, total in sums.items())
+            print(f"{name}: busiest cut at x = {x:.1f} um carries {figures} wires")
 
     # Draw north up, with the router's overflow gcells outlined in white
     pixels = numpy.zeros((rows * SCALE, columns * SCALE, 3))

@@ -6,6 +6,7 @@ source flow/partition/read.tcl
 # Each corner is written in a session of its own, because a view written
 # beside other corners takes the slow clock-to-output.
 set corner $::env(ABSTRACT_CORNER)
+set tree [expr {![regexp {^[123]_} $::env(ABSTRACT_SOURCE)]}]
 set libraries [dict get {ss LIB_SS tt LIB_TT ff LIB_FF} $corner]
 foreach lib $::env($libraries) { read_liberty $lib }
 read_db $build/$::env(ABSTRACT_SOURCE).odb
@@ -27,12 +28,17 @@ foreach line [split $text "\n"] {
     puts $output [join [lsearch -all -inline -not -regexp [split $line "\n"] {^\s*set_driving_cell}] "\n"]
 }
 close $output
-read_sdc $abstract_sdc
 
-# Time the tree once there is one
-if {![regexp {^[123]_} $::env(ABSTRACT_SOURCE)]} { set_propagated_clock [all_clocks] }
+# Time the tree once there is one, on extracted wires once routed
+set ::clock_tree_built $tree
+read_sdc $abstract_sdc
+if {$tree} { set_propagated_clock [all_clocks] }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[string match 5_route* $::env(ABSTRACT_SOURCE)]} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # Write the views
 write_timing_model -library_name prs_antenna_$corner $build/abstract/prs_antenna_$corner.lib

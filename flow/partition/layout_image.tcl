@@ -1,16 +1,11 @@
 # Partition picture
 
-# Read the routed partition
+# Read the layout of a stage
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
-read_def build/prs_antenna/3_groute.def
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
+read_def $::env(IMAGE_DEF)
 
-# Draw the cells, banks and upper straps
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-    -width 2400 build/prs_antenna/reports/3_groute_layout.png
+# Draw cells, banks and signal wires without the supply grid
+# The picture is drawn large, so that cells show, and shrunk afterwards.
+save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(IMAGE_PNG)

@@ -5,20 +5,35 @@ set build build/prs_antenna
 set reports $build/reports
 file mkdir $reports
 
-# Read the slow corner
-proc read_libraries {} {
-    foreach lib $::env(LIB_SS) { read_liberty $lib }
+# Read the slow corner, or each of the corners named
+proc read_libraries {{corners ss}} {
+    if {[llength $corners] == 1} {
+        foreach lib $::env(LIB_SS) { read_liberty $lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $::env(LIB_[string toupper $corner]) { read_liberty -corner $corner $lib }
+    }
 }
 
-# Read the layout of an earlier stage
-proc read_stage {stage} {
-    read_libraries
-    read_db $::build/$stage.odb
+# Read the functional constraints and the layout settings
+# Once the tree is built the port budgets follow it, so the constraints are
+# read again after set ::clock_tree_built.
+proc read_constraints {} {
     read_sdc constraints/prs_antenna/func.sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE)
     set ::repair_design_options {}
     if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} { source $::env(PNR_HOOK) }
+}
+
+# Read the layout of an earlier stage
+proc read_stage {stage {corners ss}} {
+    read_libraries $corners
+    read_db $::build/$stage.odb
+    read_constraints
 }
 
 # Write a stage's database and DEF
@@ -38,4 +53,46 @@ proc report_stage_timing {stage} {
     report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     puts "$stage: WNS [format %.1f [sta::worst_slack -max]] TNS [format %.1f [sta::total_negative_slack -max]] hold WNS [format %.1f [sta::worst_slack -min]]"
+}
+
+# Write setup and hold figures of each corner
+proc report_corner_timing {stage} {
+    set file [open $::reports/${stage}_corners.rpt w]
+    foreach scene [lmap scene [get_scenes] {get_name $scene}] {
+        set figures [list \
+            [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+            [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+        set line [format "%s %s: WNS %.1f TNS %.1f hold WNS %.1f TNS %.1f" $stage $scene {*}$figures]
+        puts $file $line
+        puts $line
+    }
+    close $file
+}
+
+# Report insertion delay and skew of clk_core
+# Sinks are the register and SRAM clock pins. Insertion delay is the latest
+# arrival from the port, and skew the spread of arrivals midway between early
+# and late.
+proc report_clock_tree {stage corner} {
+    set mids {}
+    set late_max 0.0
+    set sram {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} continue
+        set mid [expr {($early + $late) / 2.0}]
+        lappend mids $mid
+        set late_max [expr {max($late_max, $late)}]
+        if {[string match *u_ram.u_ram* [get_full_name $pin]]} { lappend sram $mid }
+    }
+    set min [tcl::mathfunc::min {*}$mids]
+    set max [tcl::mathfunc::max {*}$mids]
+    set file [open $::reports/${stage}_clock_$corner.rpt w]
+    foreach {key value} [list sinks [llength $mids] insertion_ps [format %.1f $late_max] \
+        arrival_ps [format "%.1f %.1f" $min $max] skew_ps [format %.1f [expr {$max - $min}]] \
+        sram_arrival_ps [format "%.1f %.1f" [tcl::mathfunc::min {*}$sram] [tcl::mathfunc::max {*}$sram]]] {
+        puts $file "$key $value"
+        puts "$stage $corner clock $key $value"
+    }
+    close $file
 }

@@ -220,6 +220,7 @@ proc check_strip {} {
 }
 
 # Read a partition's clock latency, {min max}, from its Liberty view
+# A table gives its first entry, at the smallest input slew.
 proc partition_latency {corner} {
     set file [open $::env(PARTITION_LIB_[string toupper $corner])]
     set text [read $file]
@@ -229,7 +230,7 @@ proc partition_latency {corner} {
     set latency {}
     foreach kind {min max} {
         set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
-        if {$at < 0 || $at > $end || ![regexp -start $at {values\("([-0-9.eE+]+)"\)} $text -> value]} {
+        if {$at < 0 || $at > $end || ![regexp -start $at {values\("([-0-9.eE+]+)[,"]} $text -> value]} {
             error "no ${kind}_clock_tree_path on clk_core in $::env(PARTITION_LIB_[string toupper $corner])"
         }
         lappend latency $value

@@ -94,14 +94,14 @@ eqcheck-final-vaduz_prs: $(EQUIV_FINAL_vaduz_prs)
 eqcheck-prs_antenna: eqcheck-synth-prs_antenna eqcheck-final-prs_antenna
 eqcheck-vaduz_prs: eqcheck-synth-vaduz_prs eqcheck-final-vaduz_prs
 
-# Change one gate in a copy of the top's final netlist and expect the check
-# to find it
+# Change one gate in a copy of the partition's final netlist and expect the
+# check to find it
 # Only a verdict of not equivalent or no answer counts, not a refusal.
-eqcheck-broken:
-	$(call equiv_inputs,vaduz_prs,broken,$(EQUIV_FINAL_vaduz_prs),scan)
+eqcheck-broken: $(EQUIV_FINAL_prs_antenna)
+	$(call equiv_inputs,prs_antenna,broken,$(EQUIV_FINAL_prs_antenna),scan)
 	python3 scripts/equiv/change_gate.py $(EQUIV)/broken/in/net.v $(EQUIV)/broken/changed.v
 	mv $(EQUIV)/broken/changed.v $(EQUIV)/broken/in/net.v
-	$(call equiv_run,broken,the final top netlist with one gate changed)
+	$(call equiv_run,broken,the final partition netlist with one gate changed)
 	@case "$$(cat $(EQUIV)/broken/exit_code)" in \
 	  0) echo "equivalence: the changed gate passed"; exit 1;; \
 	  1|2) echo "equivalence: the changed gate failed as it must";; \

@@ -11,7 +11,7 @@ GDS_MERGE = $(GDS_PYTHON) scripts/gds_merge.py --tech $(GDS_TECH) --gds $(GDS_CE
 GDS_SHAPES = $(GDS_PYTHON) scripts/gds_shapes.py --tech $(GDS_TECH) --lef $(TECH_LEF)
 GDS_SCRIPTS := scripts/gds_merge.py scripts/gds_shapes.py
 
-.PHONY: gds-prs_antenna gds-vaduz_prs gds-trial gds-broken
+.PHONY: gds-prs_antenna gds-vaduz_prs gds-broken
 
 # merge_gds LEVEL DEF OUT_DIR LEFS BLOCKS
 # The GDS is written and checked in OUT_DIR first, so that a GDS that lost
@@ -49,14 +49,6 @@ $(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds $(GDS_SCRIPTS)
 
 gds-prs_antenna: $(PART)/final.gds
 gds-vaduz_prs: $(TOP)/final.gds
-
-# Trial merge before the partition is routed
-# The placed partition stands in for the routed one, and both GDS files stay
-# in the trial folder.
-GDS_TRIAL_DEF ?= $(PART)/2_place.def
-gds-trial:
-	$(call merge_gds,prs_antenna,$(GDS_TRIAL_DEF),$(GDS)/trial,$(CELL_LEFS))
-	$(call merge_gds,vaduz_prs,$(TOP)/final.def,$(GDS)/trial,$(CELL_LEFS) $(GDS_PARTITION_LEF),$(GDS)/trial/prs_antenna.gds)
 
 # Drop one via layer from a copy of the top's GDS and expect the count to fail
 GDS_BROKEN_LAYER ?= 25/0

@@ -45,6 +45,9 @@ step(f"read {args.def_file}, {layout.cells()} cells")
 
 # Empty every cell that a LEF macro made
 # The DEF reader also makes a cell of each via, and those keep their shapes.
+# An emptied cell is marked a ghost so that the cell libraries fill it, and
+# the allowed empty cells lose the mark again before writing, or the GDS
+# would reference a structure that it never defines.
 macros = set()
 for path in args.lef:
     with open(path) as lef:
@@ -103,6 +106,7 @@ for cell in final.each_cell():
     if cell.cell_index() == final_top.cell_index() or not cell.is_empty():
         continue
     if allowed and allowed.fullmatch(cell.name):
+        cell.ghost_cell = False
         print(f"gds: {cell.name} stays empty, as allowed")
     else:
         print(f"gds: error: {cell.name} has no layout in any GDS file")

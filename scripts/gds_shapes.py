@@ -24,7 +24,6 @@ with open(args.lef) as lef:
     lef_text = lef.read()
 cut_layers = set(re.findall(r"^\s*LAYER\s+(\S+)\s*\n\s*TYPE\s+CUT\s*;", lef_text, re.M))
 
-
 # Cuts and metal layers of each via
 cuts_of = {}
 metals_of = {}
@@ -140,6 +139,8 @@ del text
 # of them count.
 layout = db.Layout()
 layout.read(args.gds)
+if not layout.has_cell(args.top):
+    sys.exit(f"shapes: {args.gds} has no cell {args.top}")
 top = layout.cell(args.top)
 indexes = {name: layout.find_layer(*layer_map[name]) for name in expected if name in layer_map}
 indexes = {name: index for name, index in indexes.items() if index is not None}

@@ -240,9 +240,11 @@ Project checks
 
 Short scripts of the project cover what the sign-off command does not.
 ``make checks`` runs them on the final netlists and parasitics of the
-sign-off runs, and ``make shift-final`` runs the scan shift simulation. The
-result is that on the layouts of runs p21 and t16. The last column names
-the bad input on which each check was seen to fail, where that was done.
+sign-off runs, and ``make shift-final`` runs the scan shift simulation. The result is that on the layouts of runs p21 and t16. The
+last column names the bad input on which each check was seen to fail.
+``make checks-bad`` writes the bad inputs of ``flat_timing``,
+``gated_flops``, ``power_ratios`` and ``reset_xcheck`` and passes only if
+each of these checks fails on its own for the reason expected.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +259,9 @@ the bad input on which each check was seen to fail, where that was done.
        checks that no control output (``toneN_ready``, ``estN_valid``,
        ``estN_last``, ``reg_ack``) is unknown afterwards.
      - pass
-     - not yet run on a bad input
+     - the partition netlist with the egress valid flop fed from its own
+       output, so that it keeps its unknown start value (``est0_valid``
+       to ``est3_valid`` unknown)
    * - ``shift-final``
      - Shifts a pattern through each of the 32 chains of the final
        netlists and checks each chain's length and contents.
@@ -268,7 +272,8 @@ the bad input on which each check was seen to fail, where that was done.
        parasitics, setup and hold at SS and FF, in the functional, shift,
        BIST and capture modes.
      - pass, worst setup +13.8 ps (SS) and hold +9.6 ps (FF)
-     - not yet run on a bad input
+     - the functional constraints with 30 ps more setup and 32 ps more
+       hold uncertainty (setup -16.2 ps at SS, hold -22.4 ps at FF)
    * - ``clock_tree``
      - Insertion delay and skew over every sink of ``clk_core`` at both
        levels at SS, and that every sink but the scan lockup latches
@@ -280,13 +285,14 @@ the bad input on which each check was seen to fail, where that was done.
        starting utilization and the channels between partitions.
      - pass, SLVT 8.3%, gated 99.6%, 62.7% at start, channels 5.7 to
        5.9 um
-     - every cell of the partition made SLVT (89.9%), and one top cell
-       moved into a channel; gated_flops not yet
+     - every cell of the partition made SLVT (89.9%), one top cell moved
+       into a channel, and every clock gate's enable tied to 1 (0% gated)
    * - ``power_ratios``
      - Standard-cell power at TT from simulated activity of the final
        netlists: full load, idle and partial load.
      - pass, idle 0.6% and partial 17.2% of 213.3 mW
-     - not yet run on a bad input
+     - every clock gate's enable tied to 1 (idle 48.4% and partial 54.5%
+       of 217.3 mW)
    * - ``ir_rule``
      - Static drop of both levels solved flat, each partition's cells and
        supply wiring placed into the top, against 3% at 1.25 times full
@@ -302,9 +308,6 @@ the bad input on which each check was seen to fail, where that was done.
 What is not covered
 -------------------
 
-* ``flat_timing``, ``gated_flops``, ``power_ratios`` and ``reset_xcheck``
-  have not yet been run on a bad input, so a fault that makes them pass
-  silently would not have been seen.
 * Capture patterns and their fault coverage. Only shift is simulated.
 * Metastability in simulation. The crossings are checked by structure in
   sign-off, not by simulating their timing.

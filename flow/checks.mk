@@ -147,3 +147,59 @@ endef
 check-sram_power: sram-libs
 	@echo "check: sram_power on the views under $(BUILD)/macros"
 	$(foreach macro,$(MACROS),$(call sram_power_check,$(macro),$(BUILD)/macros/$(macro).lib,$(CHECKS)/sram_power/$(macro).log))
+
+# Bad inputs
+# Each check runs once on a faulty copy of its input and must fail on it, for
+# the reason given. The faulty netlists tie every clock gate open or keep the
+# egress valid flop from ever leaving its start value, and the faulty
+# constraints add 30 ps to the setup and 32 ps to the hold uncertainty.
+BAD := $(CHECKS)/bad_inputs
+BAD_HOLD_FLOP ?= u_egress.est_valid$$_DFF_P_
+BAD_LEVELS_open = --partition-netlist $(BAD)/open_gates/prs_antenna.v --top-netlist $(BAD)/open_gates/vaduz_prs.v
+BAD_LEVELS_hold = --partition-netlist $(BAD)/held_valid/prs_antenna.v --top-netlist $(CHECK_NETLIST_vaduz_prs)
+.PHONY: checks-bad $(addprefix bad-,gated_flops power_ratios reset_xcheck flat_timing)
+.NOTPARALLEL: checks-bad
+checks-bad: $(addprefix bad-,gated_flops power_ratios reset_xcheck flat_timing)
+
+# expect_failure NAME PATTERN COMMAND
+define expect_failure
+	@mkdir -p $(BAD)
+	@echo "bad input: $(1) must fail"
+	@CHECK_RESULTS=$(BAD) $(3) > $(BAD)/$(1).log 2>&1; status=$$?; grep "^FAIL" $(BAD)/$(1).log | head -6; \
+	  if [ $$status -eq 0 ]; then echo "bad input: $(1) passed"; exit 1; fi; \
+	  grep -q -E '$(2)' $(BAD)/$(1).log || { echo "bad input: $(1) failed, but not on the fault"; exit 1; }; \
+	  echo "bad input: $(1) failed as it must"
+endef
+
+$(BAD)/open_gates/%.v: FORCE
+	python3 scripts/checks/bad_netlist.py $(CHECK_NETLIST_$*) --open-gates --out $@
+
+$(BAD)/held_valid/prs_antenna.v: FORCE
+	python3 scripts/checks/bad_netlist.py $(CHECK_NETLIST_prs_antenna) --hold-flop '$(BAD_HOLD_FLOP)' --out $@
+
+$(BAD)/constraints/func.sdc: constraints/vaduz_prs/func.sdc
+	@mkdir -p $(dir $@)
+	sed -e 's/-setup 20 \[get_clocks clk_core\]/-setup 50 [get_clocks clk_core]/' \
+	  -e 's/-hold 8 \[get_clocks clk_core\]/-hold 40 [get_clocks clk_core]/' $< > $@
+	grep -q -- "-hold 40" $@
+
+bad-gated_flops: $(BAD)/open_gates/prs_antenna.v $(BAD)/open_gates/vaduz_prs.v
+	$(call expect_failure,gated_flops,^FAIL prs_antenna alone: 0\.00%,\
+	  timeout $(CHECK_TIMEOUT) python3 scripts/checks/gated_flops.py $(BAD_LEVELS_open))
+
+bad-power_ratios: $(BAD)/open_gates/prs_antenna.v $(BAD)/open_gates/vaduz_prs.v $(CHECKS)/sim/cells.v
+	$(call expect_failure,power_ratios,^FAIL idle: ,\
+	  timeout $(CHECK_TIMEOUT) python3 scripts/checks/power_ratios.py $(BAD_LEVELS_open) --clock-tree $(CHECK_CLOCK_TREE) \
+	  --timer '$(CHECK_TIMER)' --parallel $(CHECK_THREADS) --partition-parasitics '$(CHECK_PARASITICS_prs_antenna)' \
+	  --top-parasitics '$(CHECK_PARASITICS_vaduz_prs)' --cell-models $(CHECKS)/sim/cells.v --window $(POWER_WINDOW_NS) \
+	  --out $(BAD)/power_ratios)
+
+bad-reset_xcheck: $(BAD)/held_valid/prs_antenna.v $(CHECKS)/sim/cells.v
+	$(call expect_failure,reset_xcheck,^FAIL no control output unknown,\
+	  timeout $(CHECK_TIMEOUT) python3 scripts/checks/reset_xcheck.py $(BAD_LEVELS_hold) \
+	  --cell-models $(CHECKS)/sim/cells.v --out $(BAD)/reset_xcheck)
+
+bad-flat_timing: $(BAD)/constraints/func.sdc
+	$(call expect_failure,flat_timing,^FAIL func (SS|FF): (setup|hold) WNS -,\
+	  timeout $(CHECK_TIMEOUT) python3 scripts/checks/flat_timing.py $(TIMING_ARGUMENTS) --modes func \
+	  --sdc-folder $(BAD)/constraints --out $(BAD)/flat_timing)

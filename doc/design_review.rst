@@ -188,11 +188,13 @@ findings stay planned until their sign-off run exists.
      - ``scan_en`` may change while ``test_mode`` is 1 with the resets
        released. Capture has its own constraints, with both resets timed
        as synchronous inputs.
-     - scan shift simulation on the final netlists, ``test=regs`` in scan
-       test mode, capture timing in the flat timing check
-     - covered: shift passes on all 32 chains, and capture meets setup
-       and hold at SS and FF (run t16). Capture patterns are not
-       simulated
+     - scan shift and capture simulations on the final netlists,
+       ``test=regs`` in scan test mode, capture timing in the flat timing
+       check
+     - covered: shift passes on all 32 chains, one capture edge of each
+       clock with the resets released changes 12,396 of 41,161
+       ``clk_core`` flops as their D pins give, and capture meets setup
+       and hold at SS and FF (run t16). Fault coverage is not measured
    * - F5
      - The asynchronous assertion of a reset reached synchronous resets and
        clock-gate enables at a time unrelated to the clock, which could

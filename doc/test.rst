@@ -188,6 +188,64 @@ partition's ``5_route`` netlists.
      - fail, 53 wrong bits in chain 0
      - 2.2 s
 
+Capture check
+~~~~~~~~~~~~~
+
+``run.py --capture CLOCK`` runs one scan pattern through the same
+netlists. It loads a pseudo-random pattern into all 32 chains, drops
+``scan_en`` with both resets released and ``test_mode`` at 1, pulses the
+named clock once while the other clock stays low, raises ``scan_en`` and
+unloads the chains. The reset flops that are in the chains (the later
+stages after each synchronizer and the partitions' registered resets) are
+loaded with 1, so that no domain is in reset at the capture edge.
+
+The testbench reads every scan flop's D pin just before the capture edge
+and its state just after it. It fails where the load left a flop with
+another value than the pattern gave, where a flop of the pulsed clock did
+not take its D pin or a flop of the other clock changed, and where a bit
+at ``scan_out`` differs from the captured state. A flop whose D pin is
+unknown at the edge is counted and left out of the comparison. The run also
+fails if no flop changes at the capture edge. It checks that the capture
+cycle works through the chains, the scan muxes and the open clock gates.
+It does not judge the captured values themselves, which come from the
+logic that equivalence checking covers, and it is no ATPG: fault coverage
+is not measured.
+
+.. code-block:: sh
+
+   make THREADS=4 capture-vaduz_prs
+   make THREADS=4 capture-broken-vaduz_prs
+
+``capture-broken-vaduz_prs`` ties the scan enable of the 542 scheduler
+flops (``u_sched``) to 1 in a copy of the top netlist, so that these flops
+take their scan input at the capture edge, and passes only if the capture
+run then fails. The figures below come from the final netlists of runs p21
+and t16 (``7_eco`` at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Capture clock
+     - Result
+     - Flops captured, changed, unknown
+   * - ``vaduz_prs`` with four ``prs_antenna``
+     - ``clk_core``
+     - pass
+     - 41,161, 12,396, 1,538
+   * - the same
+     - ``clk_reg``
+     - pass
+     - 89, 43, 0
+   * - the same, ``u_sched`` scan enable tied to 1
+     - ``clk_core``
+     - fail, 279 capture and 279 unload errors
+     - 41,161, 12,368, 1,538
+
+The unknown values are those of 1,536 bank flops behind the banks' read
+ports and the two top BIST flops behind ``cfg_ram`` and ``rec_ram``,
+because the SRAM models hold unknown data until written.
+
 Memory BIST
 -----------
 

@@ -240,7 +240,8 @@ Project checks
 
 Short scripts of the project cover what the sign-off command does not.
 ``make checks`` runs them on the final netlists and parasitics of the
-sign-off runs, and ``make shift-final`` runs the scan shift simulation. The result is that on the layouts of runs p21 and t16. The
+sign-off runs, and ``make shift-final`` runs the scan shift and capture
+simulations. The result is that on the layouts of runs p21 and t16. The
 last column names the bad input on which each check was seen to fail.
 ``make checks-bad`` writes the bad inputs of ``flat_timing``,
 ``gated_flops``, ``power_ratios`` and ``reset_xcheck`` and passes only if
@@ -264,9 +265,15 @@ each of these checks fails on its own for the reason expected.
        to ``est3_valid`` unknown)
    * - ``shift-final``
      - Shifts a pattern through each of the 32 chains of the final
-       netlists and checks each chain's length and contents.
-     - pass, 32 chains of 1,288 to 1,290 flops
-     - the same netlist with chain 0 cut, which fails as it must
+       netlists and checks each chain's length and contents. Then loads
+       one pattern, captures one edge of ``clk_core`` and of ``clk_reg``
+       with the resets released, and checks the unloaded bits against each
+       flop's D pin at the edge.
+     - pass, 32 chains of 1,288 to 1,290 flops, capture with 12,396 of
+       41,161 ``clk_core`` flops changed
+     - the same netlist with chain 0 cut, and with the scan enable of the
+       scheduler flops tied to 1 (279 capture errors), which fail as they
+       must
    * - ``flat_timing``
      - Times both levels together from their final netlists and
        parasitics, setup and hold at SS and FF, in the functional, shift,
@@ -308,7 +315,8 @@ each of these checks fails on its own for the reason expected.
 What is not covered
 -------------------
 
-* Capture patterns and their fault coverage. Only shift is simulated.
+* Fault coverage. One capture pattern is simulated for each clock, which
+  shows that capture works, but no ATPG has been run.
 * Metastability in simulation. The crossings are checked by structure in
   sign-off, not by simulating their timing.
 * SRAM timing and power. The SRAM views are abstract and typical-only, and

@@ -8,7 +8,8 @@ top_scripts = flow/top/setup.tcl flow/top/$(1).tcl $(PNR_HOOK) tools/tools.mk
 TOP_VARS = $(DONT_USE_vaduz_prs) $(TOOL_VERSIONS)
 
 .PHONY: floorplan-vaduz_prs pins-vaduz_prs pdn-vaduz_prs place-vaduz_prs cts-vaduz_prs route-vaduz_prs eco-vaduz_prs shift-final \
-  picture-vaduz_prs picture-route-vaduz_prs shift-vaduz_prs shift-broken-vaduz_prs
+  picture-vaduz_prs picture-route-vaduz_prs shift-vaduz_prs shift-broken-vaduz_prs \
+  capture-vaduz_prs capture-broken-vaduz_prs
 
 # run_top_stage NAME SCRIPT
 define run_top_stage
@@ -118,4 +119,18 @@ picture-route-vaduz_prs: $(TOP)/7_eco.png
 FLOW_TARGETS += floorplan-vaduz_prs check-power-sources place-vaduz_prs picture-vaduz_prs cts-vaduz_prs route-vaduz_prs eco-vaduz_prs picture-route-vaduz_prs
 
 # Shift through every chain of the final netlists, and fail a cut chain
-shift-final: shift-vaduz_prs shift-broken-vaduz_prs
+# Then capture one edge of each clock between a load and an unload, and fail
+# a copy whose scheduler flops stay in shift.
+shift-final: shift-vaduz_prs shift-broken-vaduz_prs capture-vaduz_prs capture-broken-vaduz_prs
+
+capture-vaduz_prs: $(TOP)/$(TOP_SHIFT_STAGE).odb $(PARTITION_SCAN_NETLIST)
+	$(TOP_SHIFT) --out $(TOP)/capture_core --netlist $(TOP)/$(TOP_SHIFT_STAGE).v --capture clk_core
+	$(TOP_SHIFT) --out $(TOP)/capture_reg --netlist $(TOP)/$(TOP_SHIFT_STAGE).v --capture clk_reg
+
+capture-broken-vaduz_prs: $(TOP)/$(TOP_SHIFT_STAGE).odb $(PARTITION_SCAN_NETLIST)
+	python3 scripts/checks/bad_netlist.py $(TOP)/$(TOP_SHIFT_STAGE).v --stuck-scan-enable '^u_sched\.' \
+	  --out $(TOP)/capture_broken/$(TOP_SHIFT_STAGE).v
+	@if $(TOP_SHIFT) --out $(TOP)/capture_broken --netlist $(TOP)/capture_broken/$(TOP_SHIFT_STAGE).v \
+	  --capture clk_core; then echo "scan: the stuck scan enable passed"; exit 1; fi
+	@grep -q "^SCAN FAIL" $(TOP)/capture_broken/shift.log || { echo "scan: the stuck scan enable did not run"; exit 1; }
+	@echo "scan: the stuck scan enable failed as it must"

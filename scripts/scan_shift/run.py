@@ -11,6 +11,7 @@ import time
 from pathlib import Path
 
 TESTBENCH = Path("scripts/scan_shift/scan_shift_tb.sv")
+CAPTURE_TESTBENCH = Path("scripts/scan_shift/scan_capture_tb.sv")
 MACRO_MODELS = Path("rtl/macros")
 VT_SUFFIX = re.compile(r"^(\w+_ASAP7_75t_)(L|SL)$")
 
@@ -33,6 +34,23 @@ def read_chains(path):
     if not chains:
         fail(f"no chain in {path}")
     return chains
+
+
+def read_chain_flops(path):
+    """Flops of each chain from scan_in to scan_out, with their clocks"""
+    flops = {}
+    port = None
+    for line in path.read_text().splitlines():
+        match = re.match(r"chain (\d+) ", line)
+        if match:
+            port = int(match.group(1))
+            flops[port] = []
+        elif port is not None and line.startswith("  "):
+            name, clock = line.split()
+            flops[port].append((name.replace("\\", ""), clock))
+        else:
+            port = None
+    return flops
 
 
 def read_netlist(path):
@@ -60,6 +78,10 @@ parser.add_argument("--partition", nargs=3, action="append", default=[],
                     help="a partition netlist, whose chains continue the top segments that feed them")
 parser.add_argument("--models", required=True, type=Path, help="folder of the PDK's cell models")
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--capture", choices=("clk_core", "clk_reg"),
+                    help="shift a pattern in, pulse this clock once with scan_en low, and shift the result out")
+parser.add_argument("--release", default=r"(^|\.)(rst\w*_n|stage\d+_n)\$",
+                    help="flops that the capture pattern loads with 1, to hold the resets released")
 args = parser.parse_args()
 
 # Take the simulator command, with {top} and {files} to fill in
@@ -73,17 +95,23 @@ if not all(path.is_file() for path in kit_files) or len(kit_files) < 3:
 # Read the netlists and chains
 design, ports, instances = read_netlist(args.netlist)
 chains = read_chains(args.chains)
+chain_flops = read_chain_flops(args.chains)
 netlists = [args.netlist]
 used = {cell for cell, _ in instances}
+cell_of = {("", name.lstrip("\\")): cell for cell, name in instances}
 partition_chains = {}
+partition_flops = {}
 for module, netlist, report in args.partition:
     _, _, partition_instances = read_netlist(Path(netlist))
     copies = [name for cell, name in instances if cell == module]
     if not copies:
         fail(f"no instance of {module} in {args.netlist}")
     own_chains = read_chains(Path(report))
+    own_flops = read_chain_flops(Path(report))
     for name in copies:
         partition_chains[name] = own_chains
+        partition_flops[name] = own_flops
+        cell_of.update({(name, flop.lstrip("\\")): cell for cell, flop in partition_instances})
     netlists.append(Path(netlist))
     used |= {cell for cell, _ in partition_instances}
 
@@ -103,6 +131,8 @@ for port, (length, inverting, into) in sorted(chains.items()):
     fed[name, bit] = port
     inner_length, inner_inverting, _ = partition_chains[name][bit]
     chains[port] = (length + inner_length, inverting ^ inner_inverting, into)
+    chain_flops[port] = [("", flop, clock) for flop, clock in chain_flops.get(port, [])] + \
+        [(name, flop, clock) for flop, clock in partition_flops[name].get(bit, [])]
     print(f"scan: scan_in[{port}] runs {length} top flops, then {inner_length} in {name} chain {bit}", flush=True)
 unfed = [f"{name}/scan_in[{bit}]" for name, own_chains in sorted(partition_chains.items())
          for bit in sorted(own_chains) if (name, bit) not in fed]
@@ -167,7 +197,9 @@ for name, (direction, _) in sorted(ports.items()):
     if direction != "input" or name == "scan_in":
         continue
     if name.startswith("clk_"):
-        value = "clk"
+        value = name if args.capture else "clk"
+    elif name == "scan_en" and args.capture:
+        value = "scan_en"
     elif name.startswith("rst_") or name in ("test_mode", "scan_en"):
         value = "1'b1"
     else:
@@ -183,17 +215,64 @@ inverting = ", ".join(str(chains[port][1]) for port in range(width))
     f"`define SCAN_INVERTING '{{{inverting}}}\n"
     f"`define SCAN_PORTS {', '.join(connections)}\n")
 
+# Write each flop's pins for the capture run
+# A flop's stored value is its D at the last edge. With one QN stage a flop,
+# position p of a chain holds the bit sent p edges earlier, inverted p times.
+testbench = TESTBENCH
+if args.capture:
+    testbench = CAPTURE_TESTBENCH
+    if args.capture not in ports:
+        fail(f"{design} has no port {args.capture}")
+    release = re.compile(args.release)
+    reads = ["task automatic read_flops();"]
+    domains = []
+    released = []
+    longest = 0
+    for port in range(width):
+        flops = [flop if len(flop) == 3 else ("",) + tuple(flop) for flop in chain_flops.get(port, [])]
+        if len(flops) != chains[port][0]:
+            fail(f"scan_in[{port}] lists {len(flops)} flops for a chain of {chains[port][0]}")
+        if chains[port][1] != len(flops) % 2:
+            fail(f"scan_in[{port}] inverts {chains[port][1]} times, not once a flop")
+        longest = max(longest, len(flops))
+        for position, (copy, flop, clock) in enumerate(flops):
+            cell = cell_of.get((copy, flop))
+            if cell is None:
+                fail(f"no instance {copy}/{flop} in the netlists")
+            base = VT_SUFFIX.sub(r"\1R", cell)
+            pins = [pin for pin, _ in model_ports.get(base, [])]
+            if "QN" not in pins or "D" not in pins or "Q" in pins:
+                fail(f"{copy}/{flop} is a {cell}, not a scan flop with QN only")
+            path = "dut." + (copy + "." if copy else "") + "\\" + flop + " "
+            reads.append(f"  d_pin[{port}][{position}] = {path}.D;")
+            reads.append(f"  stored[{port}][{position}] = ~{path}.QN;")
+        domains.append("".join("C" if clock == "clk_core" else "R" for _, _, clock in flops))
+        released.append("".join("1" if release.search(flop) else "0" for _, flop, _ in flops))
+    reads.append("endtask")
+    (args.out / "scan_flops.svh").write_text("// Written by run.py from the chain reports\n" + "\n".join(reads) + "\n")
+    (args.out / "scan_capture.svh").write_text(
+        "// Written by run.py from the chain reports\n"
+        f"`define SCAN_LONGEST {longest}\n"
+        f"`define SCAN_CAPTURE_CLOCK \"{args.capture}\"\n"
+        f"`define SCAN_DOMAINS '{{{', '.join(f'{chr(34)}{text}{chr(34)}' for text in domains)}}}\n"
+        f"`define SCAN_RELEASED '{{{', '.join(f'{chr(34)}{text}{chr(34)}' for text in released)}}}\n")
+    print(f"scan: capture on {args.capture}, {sum(text.count('1') for text in released)} reset flops loaded "
+          "released", flush=True)
+
 # Write the file list
 lines = [f"+incdir+{args.out}", f"+seed={args.seed}"]
+if args.capture:
+    lines.append(f"+unknown_file={args.out / 'unknown.txt'}")
 lines += [f"-v {path}" for path in kit_files]
 lines += [str(args.out / "vt_cells.v")]
 lines += [str(path) for path in macros + netlists]
-lines += [str(TESTBENCH)]
+lines += [str(testbench)]
 (args.out / "files.f").write_text("\n".join(lines) + "\n")
 
 # Run the simulator
 started = time.time()
-arguments = [part.format(top="scan_shift_tb", files=str(args.out / "files.f")) for part in shlex.split(command)]
+top = "scan_capture_tb" if args.capture else "scan_shift_tb"
+arguments = [part.format(top=top, files=str(args.out / "files.f")) for part in shlex.split(command)]
 print(f"scan: running {len(netlists)} netlists, log in {args.out / 'shift.log'}", flush=True)
 passed = False
 with open(args.out / "shift.log", "w") as log:
@@ -208,5 +287,17 @@ with open(args.out / "shift.log", "w") as log:
         passed |= line.startswith("SCAN PASS")
     status = process.wait()
 print(f"scan: simulation took {time.time() - started:.1f} s", flush=True)
+# Name the units whose flops captured an unknown value
+if args.capture and (args.out / "unknown.txt").is_file():
+    units = {}
+    for line in (args.out / "unknown.txt").read_text().split("\n"):
+        if line.strip():
+            port, position = (int(value) for value in line.split())
+            copy, flop, _ = chain_flops[port][position] if len(chain_flops[port][position]) == 3 else \
+                ("",) + tuple(chain_flops[port][position])
+            unit = re.sub(r"\[\d+\]", "[*]", ".".join(flop.split(".")[:2]).split("$")[0])
+            units[unit] = units.get(unit, 0) + 1
+    for unit, count in sorted(units.items(), key=lambda item: -item[1])[:10]:
+        print(f"scan: {count} flops like {unit} captured an unknown value", flush=True)
 if status != 0 or not passed:
-    fail(f"shift failed (exit {status}), see {args.out / 'shift.log'}")
+    fail(f"{'capture' if args.capture else 'shift'} failed (exit {status}), see {args.out / 'shift.log'}")

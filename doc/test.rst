@@ -195,9 +195,10 @@ Capture check
 netlists. It loads a pseudo-random pattern into all 32 chains, drops
 ``scan_en`` with both resets released and ``test_mode`` at 1, pulses the
 named clock once while the other clock stays low, raises ``scan_en`` and
-unloads the chains. The reset flops that are in the chains (the later
-stages after each synchronizer and the partitions' registered resets) are
-loaded with 1, so that no domain is in reset at the capture edge.
+unloads the chains. In scan test the top's synchronizers pass the reset
+pins straight through, but the partitions register the reset in flops of
+their chains. The pattern loads these, and the synchronizers' later stages,
+with 1, so that no flop is held in reset at the capture edge.
 
 The testbench reads every scan flop's D pin just before the capture edge
 and its state just after it. It fails where the load left a flop with

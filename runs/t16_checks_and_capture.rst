@@ -1,0 +1,86 @@
+t16: bad inputs of the project checks, scan capture, IR tool item again
+=======================================================================
+
+No layout changed after runs p21 and t16. The checks below ran on their
+final netlists and parasitics (layouts of commit 110f8ba), with the scripts
+of commits 899262e (bad inputs) and 4b3c4fe (capture).
+
+Bad inputs
+----------
+
+Four project checks had passed on the design but had never been seen to
+fail. ``make checks-bad`` now writes a faulty copy of each check's input and
+passes only if the check fails on it for the expected reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``gated_flops``
+     - every clock gate's enable tied to 1 in both netlists
+     - fail, 0.00% of 9,606, 2,832 and 41,256 flops gated
+   * - ``power_ratios``
+     - the same netlists
+     - fail, idle 105.2 mW (48.4%) and partial 118.4 mW (54.5%) of
+       217.3 mW
+   * - ``reset_xcheck``
+     - the egress valid flop of the partition fed from its own output
+     - fail, ``est0_valid`` to ``est3_valid`` unknown after reset
+   * - ``flat_timing``
+     - functional constraints with 50 ps setup and 40 ps hold uncertainty
+     - fail, setup -16.2 ps at SS, hold -3.6 ps at SS and -22.4 ps at FF
+
+.. code-block:: text
+
+   FAIL prs_antenna alone: 0.00% of 9606 flops behind a clock gate (at least 90%)
+   FAIL idle: 105.231 mW is 48.4% of full load (217.267 mW, at most 15%)
+   FAIL no control output unknown for 500 clk_core cycles after rst_core_n was held for 16 clk_core and rst_reg_n for 8 clk_reg cycles
+   FAIL func FF: hold WNS -22.4 ps
+
+The open gates also leave the 44 and 18 gates' enable nets without their
+pins, so ``power_ratios`` reports 388 SPEF lines that match nothing, which
+is a fault of the copy and not of the check. The figures of the faulty
+timing run equal the good run's less the added uncertainty (+13.8 - 30 ps,
++9.6 - 32 ps).
+
+Scan capture
+------------
+
+The shift simulation showed that the chains load and unload, but no
+capture cycle had been simulated. ``run.py --capture`` loads one pattern,
+pulses one clock with ``scan_en`` low and the resets released, and checks
+each flop against its D pin at the edge and each unloaded bit.
+
+.. code-block:: text
+
+   scan: 41161 flops on clk_core captured, 12396 of them changed and 1538 unknown
+   scan: 0 load, 0 capture and 0 unload errors
+   SCAN PASS: capture on clk_core
+   scan: 89 flops on clk_reg captured, 43 of them changed and 0 unknown
+   SCAN PASS: capture on clk_reg
+   scan: 0 load, 279 capture and 279 unload errors
+   SCAN FAIL: capture on clk_core
+
+The last run is a copy with the scan enable of the 542 scheduler flops tied
+to 1. The unknown captures are the bank flops behind the banks' read ports
+and the two top BIST flops behind ``cfg_ram`` and ``rec_ram``. The first
+version of the testbench read ``scan_out`` in the time step in which it
+raised ``scan_en`` and saw 13 wrong bits at the last flop of the chains,
+because the partitions gate their chain ends with ``scan_en``. It now reads
+1 ns after the falling edge.
+
+IR tool item
+------------
+
+``signoff run --only ir`` on the top of t16 (version 1.6d) gave the same
+figures as before, 3.80% on VDD and 5.04% on VSS at the node where the
+command draws each partition's power, so the item stays open.
+
+What was not run
+----------------
+
+* No ATPG and no fault coverage. The capture run judges one pattern a
+  clock and takes each flop's D pin as given.
+* No full-die DRC.

@@ -245,7 +245,7 @@ simulations. The result is that on the layouts of runs p21 and t16. The
 last column names the bad input on which each check was seen to fail.
 ``make checks-bad`` writes the bad inputs of ``flat_timing``,
 ``gated_flops``, ``power_ratios`` and ``reset_xcheck`` and passes only if
-each of these checks fails on its own for the reason expected.
+each of these checks fails on them for the reason expected.
 
 .. list-table::
    :header-rows: 1
@@ -277,10 +277,16 @@ each of these checks fails on its own for the reason expected.
    * - ``flat_timing``
      - Times both levels together from their final netlists and
        parasitics, setup and hold at SS and FF, in the functional, shift,
-       BIST and capture modes.
-     - pass, worst setup +13.8 ps (SS) and hold +9.6 ps (FF)
+       BIST and capture modes, and checks that a clock edge reaches every
+       register. The open timer passes no rising edge through a clock gate
+       whose enable or test enable the mode holds at 1, so the check
+       declares such a pin rising as soon as the case analysis holds it.
+     - pass, worst setup +13.8 ps (SS) and hold +9.6 ps (FF), every
+       register clocked in every mode
      - the functional constraints with 30 ps more setup and 32 ps more
-       hold uncertainty (setup -16.2 ps at SS, hold -22.4 ps at FF)
+       hold uncertainty (setup -16.2 ps at SS, hold -22.4 ps at FF), and
+       the clock of one bank's data registers stopped (128 registers
+       unclocked)
    * - ``clock_tree``
      - Insertion delay and skew over every sink of ``clk_core`` at both
        levels at SS, and that every sink but the scan lockup latches

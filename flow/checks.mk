@@ -150,16 +150,17 @@ check-sram_power: sram-libs
 
 # Bad inputs
 # Each check runs once on a faulty copy of its input and must fail on it, for
-# the reason given. The faulty netlists tie every clock gate open or keep the
-# egress valid flop from ever leaving its start value, and the faulty
-# constraints add 30 ps to the setup and 32 ps to the hold uncertainty.
+# the reason given. The faulty netlists tie every clock gate open, keep the
+# egress valid flop from ever leaving its start value, or stop the clock of
+# one bank's data registers, and the faulty constraints add 30 ps to the setup
+# and 32 ps to the hold uncertainty.
 BAD := $(CHECKS)/bad_inputs
 BAD_HOLD_FLOP ?= u_egress.est_valid$$_DFF_P_
 BAD_LEVELS_open = --partition-netlist $(BAD)/open_gates/prs_antenna.v --top-netlist $(BAD)/open_gates/vaduz_prs.v
 BAD_LEVELS_hold = --partition-netlist $(BAD)/held_valid/prs_antenna.v --top-netlist $(CHECK_NETLIST_vaduz_prs)
-.PHONY: checks-bad $(addprefix bad-,gated_flops power_ratios reset_xcheck flat_timing)
+.PHONY: checks-bad $(addprefix bad-,gated_flops power_ratios reset_xcheck flat_timing flat_timing_clock)
 .NOTPARALLEL: checks-bad
-checks-bad: $(addprefix bad-,gated_flops power_ratios reset_xcheck flat_timing)
+checks-bad: $(addprefix bad-,gated_flops power_ratios reset_xcheck flat_timing flat_timing_clock)
 
 # expect_failure NAME PATTERN COMMAND
 define expect_failure
@@ -173,6 +174,10 @@ endef
 
 $(BAD)/open_gates/%.v: FORCE
 	python3 scripts/checks/bad_netlist.py $(CHECK_NETLIST_$*) --open-gates --out $@
+
+$(BAD)/stopped_clock/prs_antenna.v: FORCE
+	python3 scripts/checks/bad_netlist.py $(CHECK_NETLIST_prs_antenna) --stop-clock '^g_bank\[0\]\.u_bank\.u_data_gate\.' \
+	  --out $@
 
 $(BAD)/held_valid/prs_antenna.v: FORCE
 	python3 scripts/checks/bad_netlist.py $(CHECK_NETLIST_prs_antenna) --hold-flop '$(BAD_HOLD_FLOP)' --out $@
@@ -203,3 +208,10 @@ bad-flat_timing: $(BAD)/constraints/func.sdc
 	$(call expect_failure,flat_timing,^FAIL func (SS|FF): (setup|hold) WNS -,\
 	  timeout $(CHECK_TIMEOUT) python3 scripts/checks/flat_timing.py $(TIMING_ARGUMENTS) --modes func \
 	  --sdc-folder $(BAD)/constraints --out $(BAD)/flat_timing)
+
+bad-flat_timing_clock: $(BAD)/stopped_clock/prs_antenna.v
+	$(call expect_failure,flat_timing_clock,^FAIL func SS: a clock edge reaches every register,\
+	  timeout $(CHECK_TIMEOUT) python3 scripts/checks/flat_timing.py --partition-netlist $(BAD)/stopped_clock/prs_antenna.v \
+	  --top-netlist $(CHECK_NETLIST_vaduz_prs) --clock-tree $(CHECK_CLOCK_TREE) --timer '$(CHECK_TIMER)' \
+	  --partition-parasitics '$(CHECK_PARASITICS_prs_antenna)' --top-parasitics '$(CHECK_PARASITICS_vaduz_prs)' \
+	  --modes func --corners SS --out $(BAD)/flat_timing_clock)

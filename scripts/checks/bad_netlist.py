@@ -13,6 +13,7 @@ parser.add_argument("--out", required=True, type=Path)
 parser.add_argument("--open-gates", action="store_true", help="tie every clock gate's enable to 1")
 parser.add_argument("--hold-flop", metavar="NAME", help="feed the named flop's output back to its D pin")
 parser.add_argument("--stuck-scan-enable", metavar="REGEX", help="tie scan enable to 1 at the flops that match")
+parser.add_argument("--stop-clock", metavar="REGEX", help="tie the clock input of the matching clock gates to 0")
 args = parser.parse_args()
 
 text = args.netlist.read_text()
@@ -54,6 +55,19 @@ if args.stuck_scan_enable:
             tied += count
     changed += tied
     print(f"bad_netlist: tied scan enable to 1 at {tied} flops like {args.stuck_scan_enable}")
+
+# Stop the clock at some gates
+if args.stop_clock:
+    pattern = re.compile(args.stop_clock)
+    stopped = 0
+    for index, statement in enumerate(statements):
+        match = re.match(r"\s*(ICG\w+)\s+(\\\S+|\S+)\s*\(", statement)
+        if match and pattern.search(match.group(2).lstrip("\\")):
+            statement, count = re.subn(r"\.CLK\([^()]*\)", ".CLK(1'b0)", statement)
+            statements[index] = statement
+            stopped += count
+    changed += stopped
+    print(f"bad_netlist: tied the clock input of {stopped} gates like {args.stop_clock} to 0")
 
 # Refuse a copy that equals its source
 if changed == 0:

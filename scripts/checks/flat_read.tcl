@@ -82,12 +82,33 @@ proc set_max_transition {args} {
     uplevel 1 [list ::check_set_max_transition {*}$args]
 }
 
+# Let the clock through the gates that a mode holds open
+# The timer passes no rising edge through a clock gate whose enable or test
+# enable is held at 1, so the registers behind it would go untimed in the
+# shift, capture and BIST modes, and the SDC would measure the port
+# registers' mean clock arrival without them. Such a pin is declared rising
+# as soon as the case analysis holds it, which takes it out of the constants,
+# and the clock then passes the gate as it passes an enabled one.
+set ::held_open 0
+proc release_held_gates {} {
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+        foreach name {ENA SE} {
+            set pin [get_pins [get_full_name $gate]/$name]
+            if {[sta::pin_sim_logic_value $pin] eq "1"} {
+                ::check_set_case_analysis rising $pin
+                incr ::held_open
+            }
+        }
+    }
+}
+
 # Note the case analysis as the SDC sets it
 set ::case_objects {}
 rename set_case_analysis ::check_set_case_analysis
 proc set_case_analysis {value objects} {
     lappend ::case_objects $objects
     uplevel 1 [list ::check_set_case_analysis $value $objects]
+    release_held_gates
 }
 
 # Read the mode's constraints

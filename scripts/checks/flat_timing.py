@@ -80,6 +80,11 @@ def flat_timing(verdict):
             verdict.check(unannotated == 0 and figures["spef_warnings"] == 0,
                           f"{session.label}: every driver has parasitics ({unannotated:.0f} without, "
                           f"{figures['spef_warnings']:.0f} SPEF lines that match nothing)")
+        unclocked = figures.get("unclocked_registers")
+        untimed = figures.get("untimed_registers", 0)
+        verdict.check(unclocked == 0, f"{session.label}: a clock edge reaches every register "
+                      f"({'no count' if unclocked is None else f'{unclocked:.0f} unclocked'}, "
+                      f"{untimed - (unclocked or 0):.0f} more untimed by constants or exceptions)")
         verdict.check(figures["setup_wns_ps"] >= 0, f"{session.label}: setup WNS {figures['setup_wns_ps']:.1f} ps")
         verdict.check(figures["hold_wns_ps"] >= 0, f"{session.label}: hold WNS {figures['hold_wns_ps']:.1f} ps")
 

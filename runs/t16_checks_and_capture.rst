@@ -3,7 +3,8 @@ t16: bad inputs of the project checks, scan capture, IR tool item again
 
 No layout changed after runs p21 and t16. The checks below ran on their
 final netlists and parasitics (layouts of commit 110f8ba), with the scripts
-of commits 899262e (bad inputs) and 4b3c4fe (capture).
+of commits 899262e (bad inputs), 4b3c4fe (capture) and 256343e (flat
+timing in the test modes).
 
 Bad inputs
 ----------
@@ -31,6 +32,10 @@ passes only if the check fails on it for the expected reason.
    * - ``flat_timing``
      - functional constraints with 50 ps setup and 40 ps hold uncertainty
      - fail, setup -16.2 ps at SS, hold -3.6 ps at SS and -22.4 ps at FF
+   * - ``flat_timing``
+     - the partition netlist with the clock input of bank 0's data gate
+       tied to 0
+     - fail, 128 registers without a clock edge (functional mode, SS)
 
 .. code-block:: text
 
@@ -70,6 +75,66 @@ version of the testbench read ``scan_out`` in the time step in which it
 raised ``scan_en`` and saw 13 wrong bits at the last flop of the chains,
 because the partitions gate their chain ends with ``scan_en``. It now reads
 1 ns after the falling edge.
+
+Flat timing in the test modes
+-----------------------------
+
+The flat timing check had passed all 24 mode and corner pairs on t16, but
+in the shift, capture and BIST modes it timed only part of the design. The
+open timer that it runs passes no rising edge through a clock gate whose
+enable or test enable is held at 1. In shift and capture ``test_mode``
+holds the test enable of all 194 gates at 1, and in BIST ``mbist_en``
+holds the enable of 100 gate pins at 1, so the registers behind them had
+no clock edge. A probe in capture mode found no path to any of three
+sample registers behind gates, while the functional mode timed all three.
+
+.. code-block:: text
+
+   probe: u_ant0/g_bank[0].u_bank.x1_half$_DFF_P_/D
+   No paths found.
+
+The check now declares each gate pin that the case analysis holds at 1 as
+rising, as soon as the constraints set the case, and fails where no rising
+clock edge reaches a register. A first version released the pins only
+after the whole SDC was read. It showed shift hold at -7.0 ps at FF from
+``est3_ready`` into the partitions, because the SDC had already measured
+the port registers' mean clock arrival without the gated registers (268.7
+ps at a top flop, against 339.1 ps at the partition's capturing flop).
+The layout tool's own timer was seen, on a gate and a flop alone, to time
+through a gate whose test enable is held at 1, so the flow's repair in the
+test modes was not affected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS SS / FF (ps)
+     - Hold WNS SS / FF (ps)
+     - Registers without a clock edge
+   * - func
+     - +13.8 / +180.1
+     - +28.4 / +9.6
+     - 0
+   * - shift
+     - +131.8 / +402.4
+     - +28.4 / +9.6
+     - 0
+   * - bist
+     - +13.8 / +180.1
+     - +28.4 / +9.6
+     - 0
+   * - capture
+     - +1,177.6 / +1,504.4
+     - +28.4 / +9.6
+     - 0
+
+Two registers have a clock edge but no timed input. In BIST it is a bit
+of the root gate's ``linger`` counter, whose next state ``mbist_en``
+fixes. In capture it is the first stage of the handshake reset
+synchronizer on ``clk_core``, whose asynchronous reset comes from the
+``rst_reg_n`` port, which capture times on ``clk_reg``, and capture times
+no path between the two clocks. With the clock of one bank's data registers stopped in a
+copy of the partition netlist the check fails on 128 registers.
 
 IR tool item
 ------------

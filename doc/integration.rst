@@ -96,6 +96,9 @@ The mode pins follow these rules:
   asserted.
 * While ``test_mode`` is 1, ``scan_en`` may change in any cycle, with the
   resets released.
+* In scan test the tester changes ``scan_en`` and both reset pins between
+  1 ns and 4 ns after a clock edge, and a capture cycle pulses one of the
+  two clocks only. The capture constraints time these pins so.
 
 Symbol buffer
 -------------

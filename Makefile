@@ -224,6 +224,7 @@ FLOW_TARGETS := sram-libs synth-prs_antenna floorplan-prs_antenna place-prs_ante
   groute-prs_antenna cts-prs_antenna route-prs_antenna eco-prs_antenna abstract-prs_antenna synth-vaduz_prs
 -include flow/top.mk
 include flow/gds.mk
+include flow/handoff.mk
 include tools/equiv.mk
 include flow/checks.mk
 include ci.mk
@@ -232,7 +233,8 @@ flow: $(FLOW_TARGETS)
 # Sign off both levels from the sources
 # The layouts and GDS are built first. Then the sign-off command runs on each
 # level, the project's own checks on the final netlists and parasitics, and
-# the scan shift through the final netlists. Every step after the build runs
+# the scan simulations of the final netlists, and the hand-off views are
+# collected. Every step after the build runs
 # even when an earlier one fails, and the target fails at the end.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
@@ -243,6 +245,7 @@ signoff:
 	signoff run signoff/vaduz_prs.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k checks CHECK_INPUTS=final || status=1; \
 	$(MAKE) shift-final || status=1; \
+	$(MAKE) handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed, see above"; fi; \
 	exit $$status
 

@@ -11,30 +11,49 @@ Deliverables
 ------------
 
 Every view is built by make from a clean checkout, for both levels. None is
-kept in the repository.
+kept in the repository. After ``make signoff``, ``make handoff`` collects
+them in ``build/handoff/prs_antenna`` and ``build/handoff/vaduz_prs``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 22 60
 
    * - View
+     - Files
      - Contents
    * - GDS
-     - Final layout, merged with the standard-cell and SRAM layouts.
+     - ``final.gds``
+     - Final layout, merged with the standard-cell and SRAM layouts. The
+       top's GDS holds the partition's.
    * - LEF
+     - ``LEVEL.lef``
      - Abstract with pins, obstructions and power pins.
    * - Liberty
-     - Timing model for each corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C)
-       and FF (0.77 V, 0 C).
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timing model for each corner, SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+       and FF (0.77 V, 0 C), each written in a session of its own from
+       the functional constraints without the port drivers. The
+       partition's models are those that the top was built with, so they
+       also leave ``scan_en`` free and time the scan ports.
    * - netlist
-     - Final Verilog netlist, with scan chains.
+     - ``final.v``
+     - Final Verilog netlist, with scan chains. The top's netlist
+       instantiates ``prs_antenna``.
    * - SPEF
-     - Parasitics for each extraction corner.
+     - ``LEVEL.spef``
+     - Parasitics extracted with the kit's rules, which have one set of
+       wire values for every corner.
    * - SDC
-     - Constraints for each mode: ``func``, ``bist``, ``shift`` and
-       ``capture``.
+     - ``LEVEL_MODE.sdc``
+     - Constraints for each mode, ``func``, ``shift`` and ``bist``, and
+       ``capture`` at the top, written by the timer from the project's
+       constraints. The port budgets stand there as numbers from a
+       reference register's clock pin, so these files need nothing of the
+       project to be read.
    * - reports
-     - Sign-off timing, power and static IR drop. Power and IR figures that
+     - ``LEVEL_signoff.json``, ``checks/``
+     - Sign-off report with timing, power and static IR drop figures, and
+       the results of the project's own checks. Power and IR figures that
        rest on the scaled SRAM views are estimates.
 
 Port timing

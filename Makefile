@@ -232,10 +232,10 @@ flow: $(FLOW_TARGETS)
 
 # Sign off both levels from the sources
 # The layouts and GDS are built first. Then the sign-off command runs on each
-# level, the project's own checks on the final netlists and parasitics, and
-# the scan simulations of the final netlists, and the hand-off views are
-# collected. Every step after the build runs
-# even when an earlier one fails, and the target fails at the end.
+# level, the project's own checks run on the final netlists and parasitics,
+# the scan simulations on the final netlists, and the hand-off views are
+# collected. Every step after the build runs even when an earlier one fails,
+# and the target fails at the end.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:

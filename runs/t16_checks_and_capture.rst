@@ -143,9 +143,19 @@ IR tool item
 figures as before, 3.80% on VDD and 5.04% on VSS at the node where the
 command draws each partition's power, so the item stays open.
 
+Hand-off views
+--------------
+
+``make handoff`` wrote the views of both levels from the t16 layouts in
+42 s. The top's timing models give ``est0_valid`` a clock-to-output of
+681.6 ps at SS, 514.6 ps at TT and 424.5 ps at FF (smallest load), each
+from a session with that corner alone, and the SS model has the 2,230
+port bits of the netlist as 2,243 pins, the 13 buses counted once more.
+
 What was not run
 ----------------
 
 * No ATPG and no fault coverage. The capture run judges one pattern a
   clock and takes each flop's D pin as given.
 * No full-die DRC.
+* The hand-off views were not read back into a chip-level flow.

@@ -45,3 +45,5 @@ p20,prs_antenna,sign-off (whole),11.0,0.0,9.5,0,0,8971,55537 synthesized,9f67c46
 t15,vaduz_prs,sign-off (whole),16.5,0.0,9.4,0,2625 (M4.W.3),3399,19149 synthesized,73e8ffe,t16_ir_and_closure.rst
 p21,prs_antenna,sign-off (whole),8.3,0.0,9.6,0,0,8984,55537 synthesized,110f8ba,t16_ir_and_closure.rst
 t16,vaduz_prs,sign-off (whole),14.1,0.0,11.3,0,0,3370,19149 synthesized,110f8ba,t16_ir_and_closure.rst
+p22,prs_antenna,sign-off (whole),8.3,0.0,9.6,0,0,8984,55537 synthesized,09793c9,t16_checks_and_capture.rst
+t17,vaduz_prs,sign-off (whole),14.1,0.0,11.3,0,0,3370,19149 synthesized,09793c9,t16_checks_and_capture.rst

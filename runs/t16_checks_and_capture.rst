@@ -1,5 +1,5 @@
-t16: bad inputs of the project checks, scan capture, IR tool item again
-=======================================================================
+t16 and t17: bad inputs of the project checks, scan capture, clean rebuild
+==========================================================================
 
 No layout changed after runs p21 and t16. The checks below ran on their
 final netlists and parasitics (layouts of commit 110f8ba), with the scripts
@@ -151,6 +151,29 @@ Hand-off views
 681.6 ps at SS, 514.6 ps at TT and 424.5 ps at FF (smallest load), each
 from a session with that corner alone, and the SS model has the 2,230
 port bits of the netlist as 2,243 pins, the 13 buses counted once more.
+
+Clean rebuild (p22, t17)
+------------------------
+
+``make signoff`` ran on a fresh clone of commit 09793c9 with an empty build
+folder, in 2 h 3 min. Both final layouts came out byte for byte equal to
+those of p21 and t16 (the same checksums of ``6_eco.def`` and
+``7_eco.def``), and every figure repeated.
+
+.. code-block:: text
+
+   SIGNOFF PASS prs_antenna: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN vaduz_prs (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+   flat_timing: 32 passed, 0 failed
+   pass insertion delay 519.0 ps over 41263 sinks (at most 650 ps, earliest 420.6 ps)
+   pass both levels (4 copies): SLVT 8.31% of 275685 cells (at most 28%)
+   pass VDD: 2.180% at 1.25 times full load, at most 3% (1.744% at full load, at clkbuf_0__1989_)
+   pass idle: 1.227 mW is 0.6% of full load (213.290 mW, at most 15%)
+   SCAN PASS: capture on clk_core
+
+The lock check is not applicable there, because the clone has no locked
+limits beside it to compare with. The clone's ``signoff/`` limits are the
+committed copies.
 
 What was not run
 ----------------

@@ -29,11 +29,14 @@ if {$overflow > 0} {
     error "global route overflows in $overflow places, see $reports/6_groute_congestion.rpt"
 }
 
-# Repair on global routes
+# Repair slew and setup on global routes
+# Hold is repaired on the extracted wires of the ECO stage instead. Global
+# routes read the top's clock tree about 35 ps slower at FF than extraction
+# does, so a hold repair here buffered every estimate output for a margin
+# that the routed wires already had.
 estimate_parasitics -global_routing
 repair_design {*}$::repair_design_options
 repair_timing -setup
-repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 check_strip

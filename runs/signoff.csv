@@ -13,16 +13,16 @@ prs_antenna,synth_cells,55537
 prs_antenna,timed_endpoints,63663
 prs_antenna,wire_length_um,372085
 vaduz_prs,bench_resource_cycles,3290
-vaduz_prs,cell_area_um2,3370.2
+vaduz_prs,cell_area_um2,3226.77
 vaduz_prs,core_area_um2,92914.1
 vaduz_prs,die_area_um2,94254.6
 vaduz_prs,excepted_endpoints,2154
 vaduz_prs,exceptions,20
-vaduz_prs,hold_slack_ns,0.01131
+vaduz_prs,hold_slack_ns,0.010559
 vaduz_prs,max_delays_ns,0.709
 vaduz_prs,period_ns,0.709
-vaduz_prs,power_mw,185.941
-vaduz_prs,setup_slack_ns,0.01406
+vaduz_prs,power_mw,185.87
+vaduz_prs,setup_slack_ns,0.013857
 vaduz_prs,synth_cells,19149
 vaduz_prs,timed_endpoints,27205
-vaduz_prs,wire_length_um,235462
+vaduz_prs,wire_length_um,232925

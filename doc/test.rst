@@ -221,7 +221,7 @@ is not measured.
 flops (``u_sched``) to 1 in a copy of the top netlist, so that these flops
 take their scan input at the capture edge, and passes only if the capture
 run then fails. The figures below come from the final netlists of runs p21
-and t16 (``7_eco`` at the top).
+and t18 (``7_eco`` at the top).
 
 .. list-table::
    :header-rows: 1

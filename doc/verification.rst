@@ -241,7 +241,7 @@ Project checks
 Short scripts of the project cover what the sign-off command does not.
 ``make checks`` runs them on the final netlists and parasitics of the
 sign-off runs, and ``make shift-final`` runs the scan shift and capture
-simulations. The result is that on the layouts of runs p21 and t16. The
+simulations. The result is that on the layouts of runs p21 and t18. The
 last column names the bad input on which each check was seen to fail.
 ``make checks-bad`` writes the bad inputs of ``flat_timing``,
 ``gated_flops``, ``power_ratios`` and ``reset_xcheck`` and passes only if
@@ -253,7 +253,7 @@ each of these checks fails on them for the reason expected.
 
    * - Check
      - What it does
-     - Result (p21, t16)
+     - Result (p21, t18)
      - Bad input that failed
    * - ``reset_xcheck``
      - Simulates both levels from an unknown state through reset and
@@ -291,12 +291,12 @@ each of these checks fails on them for the reason expected.
      - Insertion delay and skew over every sink of ``clk_core`` at both
        levels at SS, and that every sink but the scan lockup latches
        takes the rising edge.
-     - pass, insertion 519.0 ps, skew 98.4 ps
+     - pass, insertion 519.5 ps, skew 99.0 ps
      - a lockup latch renamed as an ordinary latch (1 falling-edge sink)
    * - ``vt_share``, ``gated_flops``, ``floorplan_targets``
      - SLVT share of all cells, flops behind a clock gate, the partition's
        starting utilization and the channels between partitions.
-     - pass, SLVT 8.3%, gated 99.6%, 62.7% at start, channels 5.7 to
+     - pass, SLVT 8.4%, gated 99.6%, 62.7% at start, channels 5.7 to
        5.9 um
      - every cell of the partition made SLVT (89.9%), one top cell moved
        into a channel, and every clock gate's enable tied to 1 (0% gated)
@@ -305,7 +305,7 @@ each of these checks fails on them for the reason expected.
        netlists: full load, idle and partial load.
      - pass, idle 0.6% and partial 17.2% of 213.3 mW
      - every clock gate's enable tied to 1 (idle 48.4% and partial 54.5%
-       of 217.3 mW)
+       of 217.2 mW)
    * - ``ir_rule``
      - Static drop of both levels solved flat, each partition's cells and
        supply wiring placed into the top, against 3% at 1.25 times full

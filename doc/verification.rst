@@ -329,3 +329,7 @@ What is not covered
   the power views are scaled, so the figures that rest on them are
   estimates.
 * The symbol buffer and the estimator, which the testbench stands in for.
+* DRC of the whole die. Each sign-off run checks a fifth of the 10 um
+  windows, and further draws (runs p23 and t20) brought the windows checked
+  to at least 165 of the partition's 192 and 564 of the top's 962. The
+  other windows were not checked.

@@ -49,3 +49,5 @@ p22,prs_antenna,sign-off (whole),8.3,0.0,9.6,0,0,8984,55537 synthesized,09793c9,
 t17,vaduz_prs,sign-off (whole),14.1,0.0,11.3,0,0,3370,19149 synthesized,09793c9,t16_checks_and_capture.rst
 t18,vaduz_prs,sign-off (whole; record check failed on the moved cell area),13.9,0.0,10.6,0,0,3227,19149 synthesized,d80ce77,t18_top_hold.rst
 t19,vaduz_prs,sign-off (whole),13.9,0.0,10.6,0,0,3227,19149 synthesized,403f78f,t18_top_hold.rst
+p23,prs_antenna,sign-off drc only (18 window draws),,,,,0,,,28019b7 to 4cf61e8 (layout of 110f8ba),t20_drc_windows.rst
+t20,vaduz_prs,sign-off drc only (6 window draws),,,,,0,,,403f78f to 2d0892b (layout of d80ce77),t20_drc_windows.rst

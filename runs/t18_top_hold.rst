@@ -58,30 +58,23 @@ margin, with the estimate outputs at -3.9 ps at FF:
 
 The output budget counts from the mean arrival of the top's registers, and
 the reference register's late FF latency read 364 ps on global routes
-against 329 ps on the placed estimate and 322 ps on the extracted wires of
-the final layout. Global routes thus made the top's tree about 35 ps slow
+against 329 ps on the placed estimate of the final layout. Global routes thus made the top's tree about 35 ps slow
 at FF, and the repair paid for it at every output bit.
 
-The sign-off timer reads the same check more leniently than the layout tool:
-it takes the reference register's early latency (281.5 ps at FF) and
-no reconvergence credit, where the layout tool takes the late one less the
-credit (317.9 ps). On the t16 layout with the 4,759 buffers taken out, the
-estimate outputs kept 31.7 ps of hold in the layout tool's view.
+The sign-off timer reads the same check about 35 ps more leniently than
+the layout tool (``tools/README.rst``). On the t16 layout with the 4,759
+buffers taken out, the estimate outputs kept 31.7 ps of hold in the layout
+tool's view.
 
 Fix
 ---
 
 The routing stage now repairs slew and setup on global routes only, and
 hold is left to the clock tree stage (placed estimates, 10 ps margin) and
-the ECO stage (extracted wires, 5 ps margin). The ECO stage pads endpoints
-that meet hold narrowly against coupling and variation, within 0.6% of the
-area, which put 3,264 buffers back on the estimate outputs.
-
-.. code-block:: text
-
-   [INFO RSZ-9495] 1132 endpoints meet hold too narrowly for coupling and
-   variation. They are padded for up to 0.6 % of the area
-   [INFO RSZ-0032] Inserted 3374 hold buffers.
+the ECO stage (extracted wires, 5 ps margin). The ECO stage found no
+endpoint under its margin, but the layout tool also pads endpoints that
+meet hold narrowly, within 0.6% of the area (``tools/README.rst``), and
+that put 3,264 buffers back on the estimate outputs.
 
 The layout is the same with 4 and 8 threads (``7_eco.def`` of equal MD5).
 

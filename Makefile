@@ -58,7 +58,7 @@ rtl_files = $(shell test -f $(1) && sed -e 's://.*::' -e '/^[+-]/d' -e '/^\s*$$/
 
 .DELETE_ON_ERROR:
 .PHONY: flow sram-libs synth-prs_antenna floorplan-prs_antenna place-prs_antenna groute-prs_antenna \
-  cts-prs_antenna route-prs_antenna eco-prs_antenna abstract-prs_antenna synth-vaduz_prs check-floorplan pictures clean FORCE
+  cts-prs_antenna route-prs_antenna eco-prs_antenna abstract-prs_antenna synth-vaduz_prs check-floorplan pictures gds-picture clean FORCE
 
 # SRAM views for power
 # Copies of the SRAMs' Liberty views with the power of the power page and the
@@ -206,6 +206,10 @@ pictures: $(PART)/3_groute.odb $(PART)/6_eco.odb
 	cp $(PART)/reports/3_groute_congestion.png runs/prs_antenna_groute_congestion.png
 	cp $(PART)/reports/6_eco_layout.png runs/prs_antenna_route_layout.png
 
+# Picture of the whole block as drawn in the merged GDS, for the README
+gds-picture: $(TOP)/final.gds
+	$(GDS_PYTHON) scripts/gds_picture.py $(TOP)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp runs/vaduz_prs_gds.png 900
+
 floorplan-prs_antenna: $(PART)/1_floorplan.odb
 place-prs_antenna: $(PART)/2_place.odb
 groute-prs_antenna: $(PART)/3_groute.odb
@@ -235,19 +239,26 @@ flow: $(FLOW_TARGETS)
 # level, the project's own checks run on the final netlists and parasitics,
 # the scan simulations on the final netlists, and the hand-off views are
 # collected. Every step after the build runs even when an earlier one fails,
-# and the target fails at the end.
+# and the target fails at the end. The partition has no open item, so its
+# whole run is made with the release bars.
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff
+.PHONY: signoff release
 signoff:
 	$(MAKE) flow gds-prs_antenna gds-vaduz_prs
 	@status=0; \
-	signoff run signoff/prs_antenna.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/prs_antenna.toml --release -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/vaduz_prs.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k checks CHECK_INPUTS=final || status=1; \
 	$(MAKE) shift-final || status=1; \
 	$(MAKE) handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed, see above"; fi; \
 	exit $$status
+
+# The top's whole run with the release bars, after make signoff, on the same
+# layout. Its open items (signoff/pending) are not allowed there, so it fails
+# while any stands.
+release:
+	signoff run signoff/vaduz_prs.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)_release/vaduz_prs
 
 clean:
 	rm -rf $(BUILD)/prs_antenna $(BUILD)/vaduz_prs $(BUILD)/macros

@@ -60,10 +60,6 @@ switch $view {
         write_abstract_lef -bloat_occupied_layers $out/$level.lef
         puts "handoff: wrote $out/$level.lef"
     }
-    parasitics {
-        write_spef $out/$level.spef
-        puts "handoff: wrote $out/$level.spef"
-    }
     default {
         error "unknown view $view"
     }

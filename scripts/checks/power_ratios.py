@@ -128,6 +128,7 @@ def power_ratios(verdict):
             "CHECK_SDC": "constraints/vaduz_prs/func.sdc",
             "CHECK_ACTIVITY": str(pin_saif),
             "CHECK_POWER_JSON": str(args.out / run / "power.json"),
+            "CHECK_POWER_CELLS_JSON": str(args.out / run / "power_cells.json"),
             **spefs,
         }
         sessions.append(Session(run, args.timer, "scripts/checks/power.tcl", environment, args.out / run / "power.log"))

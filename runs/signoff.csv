@@ -1,28 +1,29 @@
 name,figure,value
 prs_antenna,bench_resource_cycles,3290
-prs_antenna,cell_area_um2,8983.45
+prs_antenna,cell_area_um2,8930.88
 prs_antenna,core_area_um2,18663.8
 prs_antenna,die_area_um2,19058
 prs_antenna,excepted_endpoints,16
 prs_antenna,exceptions,11
-prs_antenna,hold_slack_ns,0.009558
+prs_antenna,hold_slack_ns,0.009061
 prs_antenna,period_ns,0.709
 prs_antenna,power_mw,44.1315
-prs_antenna,setup_slack_ns,0.008271
+prs_antenna,setup_slack_ns,0.009234
 prs_antenna,synth_cells,55537
 prs_antenna,timed_endpoints,63663
-prs_antenna,wire_length_um,372085
+prs_antenna,wire_length_um,371313
 vaduz_prs,bench_resource_cycles,3290
-vaduz_prs,cell_area_um2,3226.77
+vaduz_prs,cell_area_um2,3280.06
 vaduz_prs,core_area_um2,92914.1
 vaduz_prs,die_area_um2,94254.6
+vaduz_prs,die_width_over_height,1.4
 vaduz_prs,excepted_endpoints,2154
 vaduz_prs,exceptions,20
-vaduz_prs,hold_slack_ns,0.010559
+vaduz_prs,hold_slack_ns,0.010487
 vaduz_prs,max_delays_ns,0.709
 vaduz_prs,period_ns,0.709
 vaduz_prs,power_mw,185.87
-vaduz_prs,setup_slack_ns,0.013857
+vaduz_prs,setup_slack_ns,0.011136
 vaduz_prs,synth_cells,19149
 vaduz_prs,timed_endpoints,27205
-vaduz_prs,wire_length_um,232925
+vaduz_prs,wire_length_um,234199

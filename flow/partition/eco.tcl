@@ -25,16 +25,18 @@ foreach net [$block getNets] {
 }
 
 # Repair setup and hold on the extracted wires
-# Only ends that miss are repaired. The earlier stages keep a 10 ps hold margin
-# on estimates, and a margin here put 150 to 600 hold buffers on the port
-# paths, est_ready among them, and cost 16 ps of setup.
+# Only ends that miss are repaired. The clock tree stage keeps a 10 ps hold
+# margin on estimates, and a margin here put 150 to 600 hold buffers on the
+# port paths, est_ready among them, and cost 16 ps of setup. Hold cells keep
+# 15 ps of setup slack on the paths that they delay: without it, those on the
+# BIST input bc_bist_data left that path at -5.5 ps once routed.
 remove_fillers
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -setup_margin 15
 read_constraints {ss ff}
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_timing -hold
+repair_timing -hold -setup_margin 15
 detailed_placement
 check_placement -verbose
 

@@ -27,16 +27,16 @@ if {[file exists $congestion]} {
 puts "5_route: global route $overflow gcell edges over capacity, at most $excess tracks over"
 if {$overflow > 4 || $excess > 1} { error "global route overflows on $overflow gcell edges, see $congestion" }
 
-# Repair on the global routes
+# Repair slew and setup on the global routes
+# Hold is repaired at the clock tree stage (placed estimates, 10 ps margin) and
+# on the extracted wires of the ECO stage. Global routes read the tree about
+# 29 ps slower at FF than extraction does (insertion 243.9 ps against 214.7),
+# and a hold repair here put 859 buffers in for margins that the routed wires
+# already had.
 estimate_parasitics -global_routing
+foreach corner {ss ff} { report_clock_tree 5_groute $corner }
 repair_design {*}$::repair_design_options
 repair_timing -setup
-repair_timing -hold -hold_margin 10
-
-# Repair the scan and BIST paths without a margin
-read_constraints {ss ff}
-estimate_parasitics -global_routing
-repair_timing -hold
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -13,17 +13,17 @@ prs_antenna,synth_cells,55537
 prs_antenna,timed_endpoints,63663
 prs_antenna,wire_length_um,371313
 vaduz_prs,bench_resource_cycles,3290
-vaduz_prs,cell_area_um2,3280.06
+vaduz_prs,cell_area_um2,3278.34
 vaduz_prs,core_area_um2,92914.1
 vaduz_prs,die_area_um2,94254.6
 vaduz_prs,die_width_over_height,1.4
 vaduz_prs,excepted_endpoints,2154
 vaduz_prs,exceptions,20
-vaduz_prs,hold_slack_ns,0.010487
+vaduz_prs,hold_slack_ns,0.010506
 vaduz_prs,max_delays_ns,0.709
 vaduz_prs,period_ns,0.709
 vaduz_prs,power_mw,185.87
-vaduz_prs,setup_slack_ns,0.011136
+vaduz_prs,setup_slack_ns,0.013024
 vaduz_prs,synth_cells,19149
 vaduz_prs,timed_endpoints,27205
-vaduz_prs,wire_length_um,234199
+vaduz_prs,wire_length_um,228280

@@ -207,8 +207,8 @@ pictures: $(PART)/3_groute.odb $(PART)/6_eco.odb
 	cp $(PART)/reports/6_eco_layout.png runs/prs_antenna_route_layout.png
 
 # Picture of the whole block as drawn in the merged GDS, for the README
-gds-picture: $(TOP)/final.gds
-	$(GDS_PYTHON) scripts/gds_picture.py $(TOP)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp runs/vaduz_prs_gds.png 900
+gds-picture: $(BUILD)/vaduz_prs/final.gds
+	$(GDS_PYTHON) scripts/gds_picture.py $(BUILD)/vaduz_prs/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp runs/vaduz_prs_gds.png 900
 
 floorplan-prs_antenna: $(PART)/1_floorplan.odb
 place-prs_antenna: $(PART)/2_place.odb

@@ -39,5 +39,6 @@ such change has its own sign-off configuration with a ``[frozen]`` table.
    power
    test
    integration
+   release
    verification
    design_review

@@ -76,7 +76,9 @@ databases and the runs of that same ``make signoff`` in ``build/handoff``:
        final netlists, for full load, partial load and idle, by level (the
        top's own cells and each partition copy) and by group (clock,
        sequential, combinational, macro). The groups of all levels add up
-       to the timer's own group totals within 0.5%.
+       to the timer's own group totals within 0.5%. The sign-off command's
+       own power figures of each level (``power_mw`` and its groups, on the
+       bench's full-load workload) stand in ``LEVEL_signoff.json``.
    * - IR
      - ``ir/ir.txt``, ``ir/ir_worst.csv``, ``ir/bumps.csv``
      - The flat static drop of both levels solved together, at full load

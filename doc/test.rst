@@ -220,8 +220,8 @@ is not measured.
 ``capture-broken-vaduz_prs`` ties the scan enable of the 542 scheduler
 flops (``u_sched``) to 1 in a copy of the top netlist, so that these flops
 take their scan input at the capture edge, and passes only if the capture
-run then fails. The figures below come from the final netlists of runs p21
-and t18 (``7_eco`` at the top).
+run then fails. The figures below come from the final netlists of the
+clean run p26/t23 (``7_eco`` at the top).
 
 .. list-table::
    :header-rows: 1
@@ -233,18 +233,18 @@ and t18 (``7_eco`` at the top).
    * - ``vaduz_prs`` with four ``prs_antenna``
      - ``clk_core``
      - pass
-     - 41,161, 12,396, 1,538
+     - 41,161, 12,529, 1,537
    * - the same
      - ``clk_reg``
      - pass
-     - 89, 43, 0
+     - 89, 42, 0
    * - the same, ``u_sched`` scan enable tied to 1
      - ``clk_core``
-     - fail, 279 capture and 279 unload errors
-     - 41,161, 12,368, 1,538
+     - fail, 263 capture and 263 unload errors
+     - 41,161, 12,494, 1,537
 
 The unknown values are those of 1,536 bank flops behind the banks' read
-ports and the two top BIST flops behind ``cfg_ram`` and ``rec_ram``,
+ports and the top BIST flop behind ``cfg_ram`` (``u_mbist.cfg_fail_q``),
 because the SRAM models hold unknown data until written.
 
 Memory BIST

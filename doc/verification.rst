@@ -241,8 +241,10 @@ Project checks
 Short scripts of the project cover what the sign-off command does not.
 ``make checks`` runs them on the final netlists and parasitics of the
 sign-off runs, and ``make shift-final`` runs the scan shift and capture
-simulations. The result is that on the layouts of runs p21 and t18. The
-last column names the bad input on which each check was seen to fail.
+simulations. The result is that of the clean release run p26/t23. The
+last column names the bad input on which each check was seen to fail, with
+the figures of ``make checks-bad`` on the layouts of run t18; it was not
+run again on the release layouts.
 ``make checks-bad`` writes the bad inputs of ``flat_timing``,
 ``gated_flops``, ``power_ratios`` and ``reset_xcheck`` and passes only if
 each of these checks fails on them for the reason expected.
@@ -253,7 +255,7 @@ each of these checks fails on them for the reason expected.
 
    * - Check
      - What it does
-     - Result (p21, t18)
+     - Result (p26, t23)
      - Bad input that failed
    * - ``reset_xcheck``
      - Simulates both levels from an unknown state through reset and
@@ -269,11 +271,11 @@ each of these checks fails on them for the reason expected.
        one pattern, captures one edge of ``clk_core`` and of ``clk_reg``
        with the resets released, and checks the unloaded bits against each
        flop's D pin at the edge.
-     - pass, 32 chains of 1,288 to 1,290 flops, capture with 12,396 of
+     - pass, 32 chains of 1,288 to 1,290 flops, capture with 12,529 of
        41,161 ``clk_core`` flops changed
      - the same netlist with chain 0 cut, and with the scan enable of the
-       scheduler flops tied to 1 (279 capture errors), which fail as they
-       must
+       scheduler flops tied to 1 (263 capture errors in t23), which fail
+       as they must
    * - ``flat_timing``
      - Times both levels together from their final netlists and
        parasitics, setup and hold at SS and FF, in the functional, shift,
@@ -281,7 +283,7 @@ each of these checks fails on them for the reason expected.
        register. The open timer passes no rising edge through a clock gate
        whose enable or test enable the mode holds at 1, so the check
        declares such a pin rising as soon as the case analysis holds it.
-     - pass, worst setup +13.8 ps (SS) and hold +9.6 ps (FF), every
+     - pass, worst setup +16.5 ps (SS) and hold +9.1 ps (FF), every
        register clocked in every mode
      - the functional constraints with 30 ps more setup and 32 ps more
        hold uncertainty (setup -16.2 ps at SS, hold -22.4 ps at FF), and
@@ -291,26 +293,26 @@ each of these checks fails on them for the reason expected.
      - Insertion delay and skew over every sink of ``clk_core`` at both
        levels at SS, and that every sink but the scan lockup latches
        takes the rising edge.
-     - pass, insertion 519.5 ps, skew 99.0 ps
+     - pass, insertion 497.6 ps, skew 78.4 ps
      - a lockup latch renamed as an ordinary latch (1 falling-edge sink)
    * - ``vt_share``, ``gated_flops``, ``floorplan_targets``
      - SLVT share of all cells, flops behind a clock gate, the partition's
        starting utilization and the channels between partitions.
-     - pass, SLVT 8.4%, gated 99.6%, 62.7% at start, channels 5.7 to
+     - pass, SLVT 8.8%, gated 99.6%, 62.7% at start, channels 5.7 to
        5.9 um
      - every cell of the partition made SLVT (89.9%), one top cell moved
        into a channel, and every clock gate's enable tied to 1 (0% gated)
    * - ``power_ratios``
      - Standard-cell power at TT from simulated activity of the final
        netlists: full load, idle and partial load.
-     - pass, idle 0.6% and partial 17.2% of 213.3 mW
+     - pass, idle 0.6% and partial 17.2% of 212.6 mW
      - every clock gate's enable tied to 1 (idle 48.4% and partial 54.5%
        of 217.2 mW)
    * - ``ir_rule``
      - Static drop of both levels solved flat, each partition's cells and
        supply wiring placed into the top, against 3% at 1.25 times full
        load.
-     - pass, 2.18% (VDD) and 1.83% (VSS) at 1.25 times full load
+     - pass, 1.61% (VDD) and 2.36% (VSS) at 1.25 times full load
      - the p19 partition with the first top mesh (3.09% and 4.07%)
    * - ``sram_power``
      - Reads each scaled SRAM view back through the timer against its
@@ -330,6 +332,6 @@ What is not covered
   estimates.
 * The symbol buffer and the estimator, which the testbench stands in for.
 * DRC of the whole die. Each sign-off run checks a fifth of the 10 um
-  windows, and further draws (runs p23 and t20) brought the windows checked
-  to at least 165 of the partition's 192 and 564 of the top's 962. The
-  other windows were not checked.
+  windows, and further draws on the release layouts (runs p27 and t25,
+  ``runs/t25_drc_windows.rst``) reached the windows counted there. The
+  windows never drawn were not checked.

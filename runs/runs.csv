@@ -51,3 +51,9 @@ t18,vaduz_prs,sign-off (whole; record check failed on the moved cell area),13.9,
 t19,vaduz_prs,sign-off (whole),13.9,0.0,10.6,0,0,3227,19149 synthesized,403f78f,t18_top_hold.rst
 p23,prs_antenna,sign-off drc only (18 window draws),,,,,0,,,28019b7 to 4cf61e8 (layout of 110f8ba),t20_drc_windows.rst
 t20,vaduz_prs,sign-off drc only (6 window draws),,,,,0,,,403f78f to 2d0892b (layout of d80ce77),t20_drc_windows.rst
+p24,prs_antenna,sign-off slack electrical clocks and record (partial),9.2,0.0,9.1,0,,8931,55537 synthesized,b4278a4,p24_partition_hold.rst
+t21,vaduz_prs,sign-off slack electrical clocks and record (partial; layout differs from t22),11.1,0.0,10.5,0,,3280,19149 synthesized,b4278a4,p24_partition_hold.rst
+p25,prs_antenna,sign-off (whole; release bars),9.2,0.0,9.1,0,0,8931,55537 synthesized,390919b,t22_release.rst
+t22,vaduz_prs,sign-off (whole; record check failed on the wire length recorded from t21),13.0,0.0,10.5,0,0,3278,19149 synthesized,390919b,t22_release.rst
+p26,prs_antenna,sign-off (whole; release bars),9.2,0.0,9.1,0,0,8931,55537 synthesized,70632c9,t22_release.rst
+t23,vaduz_prs,sign-off (whole),13.0,0.0,10.5,0,0,3278,19149 synthesized,70632c9,t22_release.rst

@@ -1,5 +1,5 @@
 p24: hold repair of the partition on extracted wires
-===================================================
+====================================================
 
 Run t18 found that the top's hold repair on global routes read the top's
 clock tree about 35 ps slow at FF, and moved that repair to the clock tree

@@ -58,7 +58,10 @@ and ``make release`` after it (``runs/t22_release.rst``):
        frozen, antenna, rebuilt, faults
    * - ``vaduz_prs``
      - t24, whole run with the release bars
-     - see ``runs/t22_release.rst``
+     - SIGNOFF FAIL: 27 passed; failed: ir, goals; not applicable: lock,
+       frozen, antenna, rebuilt, faults. The two items are the open items
+       below, which the release bars do not allow; every figure equals
+       t23's.
 
 The lock check reads as not applicable in these runs, because the clean
 checkout stood outside the project's workspace, where the locked limits

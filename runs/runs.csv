@@ -57,3 +57,4 @@ p25,prs_antenna,sign-off (whole; release bars),9.2,0.0,9.1,0,0,8931,55537 synthe
 t22,vaduz_prs,sign-off (whole; record check failed on the wire length recorded from t21),13.0,0.0,10.5,0,0,3278,19149 synthesized,390919b,t22_release.rst
 p26,prs_antenna,sign-off (whole; release bars),9.2,0.0,9.1,0,0,8931,55537 synthesized,70632c9,t22_release.rst
 t23,vaduz_prs,sign-off (whole),13.0,0.0,10.5,0,0,3278,19149 synthesized,70632c9,t22_release.rst
+t24,vaduz_prs,sign-off (whole; release bars: fails on the two open items),13.0,0.0,10.5,0,0,3278,19149 synthesized,70632c9,t22_release.rst

@@ -58,6 +58,25 @@ checkout of 25122bb, which differs from 70632c9 only in the picture target
 of the Makefile and in the picture, passed in 24 minutes and rebuilt both
 layouts identical to these.
 
+The release run of the top
+--------------------------
+
+``make release`` ran the top whole with the release bars (t24) on the same
+layout. Its figures equal t23's but the time of the RTL simulation, and the
+two open items, which the release bars do not allow to stay open, fail:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 575 s
+           fail drop/VDD: 3.7851 % (at most 1.8), 26.5 mV at u_ant0 (198.222, 228.452) [open: tool: ...]
+           fail drop/VSS: 5.0207 % (at most 1.8), 35.1 mV at u_ant2 (198.202, 96.548) [open: tool: ...]
+   ERROR goals        4 of 5 items passed, 0 s
+           error die_aspect: this run measured no figure width_um; ...
+   SIGNOFF FAIL vaduz_prs (not signed off): 27 passed; failed: ir, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The partition's release run is its whole run p26 of ``make signoff``:
+SIGNOFF PASS.
+
 The top's IR item
 -----------------
 

@@ -103,7 +103,8 @@ Open items
        measures. The die's aspect is 1.400, and the project's goal on
        ``die_width_um / die_height_um`` passes within 1.39 to 1.41.
    * - DRC on the whole die
-     - see ``runs/t25_drc_windows.rst``
+     - 17 of the partition's 192 and 208 of the top's 962 windows never
+       drawn (``runs/t25_drc_windows.rst``)
      - The sign-off command checks a fifth of each die's 10 um windows a
        run; further draws with ``--seed`` reached the windows counted
        there, and the windows never drawn were not checked.

@@ -333,5 +333,5 @@ What is not covered
 * The symbol buffer and the estimator, which the testbench stands in for.
 * DRC of the whole die. Each sign-off run checks a fifth of the 10 um
   windows, and further draws on the release layouts (runs p27 and t25,
-  ``runs/t25_drc_windows.rst``) reached the windows counted there. The
-  windows never drawn were not checked.
+  ``runs/t25_drc_windows.rst``) reached 175 of the partition's 192 windows
+  and 754 of the top's 962. The windows never drawn were not checked.

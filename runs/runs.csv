@@ -58,3 +58,5 @@ t22,vaduz_prs,sign-off (whole; record check failed on the wire length recorded f
 p26,prs_antenna,sign-off (whole; release bars),9.2,0.0,9.1,0,0,8931,55537 synthesized,70632c9,t22_release.rst
 t23,vaduz_prs,sign-off (whole),13.0,0.0,10.5,0,0,3278,19149 synthesized,70632c9,t22_release.rst
 t24,vaduz_prs,sign-off (whole; release bars: fails on the two open items),13.0,0.0,10.5,0,0,3278,19149 synthesized,70632c9,t22_release.rst
+p27,prs_antenna,sign-off drc only (29 window draws; 175 of 192 tiles with the whole runs),,,,,0,,,70632c9 (layout of p26),t25_drc_windows.rst
+t25,vaduz_prs,sign-off drc only (10 window draws; 754 of 962 tiles with the whole runs),,,,,0,,,70632c9 (layout of t23),t25_drc_windows.rst

@@ -29,28 +29,85 @@ and their own standard cells.
 Results
 -------
 
-DRC_RESULTS
+Seeds 201 to 229 at the partition (29 draws, run p27) and 301 to 308 and
+350 and 351 at the top (10 draws, run t25), with the windows of the whole
+runs p25/p26 and t22, t23 and t24 (which draw the same windows with the
+default seed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Windows checked
+     - Tiles reached
+     - New tiles in the last draws
+   * - ``prs_antenna``
+     - 29 and the whole runs
+     - 1,170
+     - 175 of 192
+     - none in the last 7 (seeds 223 to 229)
+   * - ``vaduz_prs``
+     - 10 and the whole runs
+     - 2,509
+     - 754 of 962
+     - 22, 42 and 30 in the last three (seeds 308, 350, 351)
+
+``scripts/drc_coverage.py`` gives the growth draw by draw. At the top,
+the ten draws added 101, 82, 78, 68, 58, 46, 34, 22, 42 and 30 tiles to
+the 193 of the whole runs.
+
+The partition's 17 tiles never reached (tile x, y, counted from the south
+west corner in 10 um steps; share under the SRAM banks; the partition's
+standard cells whose origin lies in the tile):
+
+.. code-block:: text
+
+   tile 14,2 at (139.1, 20.0) um: 83% under macros, 53 standard cells of this level
+   tile 15,4 at (149.0, 40.0) um: 27% under macros, 186 standard cells of this level
+   tile 16,2 at (159.0, 20.0) um: 100% under macros, 0 standard cells of this level
+   tile 16,3 at (159.0, 30.0) um: 100% under macros, 0 standard cells of this level
+   tile 16,4 at (159.0, 40.0) um: 68% under macros, 47 standard cells of this level
+   tile 18,1 at (178.8, 10.0) um: 65% under macros, 70 standard cells of this level
+   tile 18,2 at (178.8, 20.0) um: 94% under macros, 0 standard cells of this level
+   tile 18,3 at (178.8, 30.0) um: 94% under macros, 0 standard cells of this level
+   tile 21,2 at (208.7, 20.0) um: 100% under macros, 0 standard cells of this level
+   tile 21,3 at (208.7, 30.0) um: 100% under macros, 0 standard cells of this level
+   tile 23,1 at (228.5, 10.0) um: 68% under macros, 61 standard cells of this level
+   tile 23,2 at (228.5, 20.0) um: 100% under macros, 0 standard cells of this level
+   tile 23,3 at (228.5, 30.0) um: 100% under macros, 0 standard cells of this level
+   tile 25,0 at (248.4, 0.0) um: 0% under macros, 139 standard cells of this level
+   tile 26,2 at (258.3, 20.0) um: 100% under macros, 0 standard cells of this level
+   tile 26,3 at (258.3, 30.0) um: 100% under macros, 0 standard cells of this level
+   tile 26,4 at (258.3, 40.0) um: 68% under macros, 42 standard cells of this level
+
+The top's 208 tiles never reached are spread over the die: the list is the
+last line of ``scripts/drc_coverage.py`` on the draws' tile file.
 
 Every draw passed: no violation in any window checked.
 
 Why windows stay undrawn
 ------------------------
 
-The draws do not fall evenly on the die. In the partition, tiles in the
-west half, full of logic, were drawn up to ten times in the first
-seventeen draws while tiles over the bank row were drawn once or never; the
-command's draw favours windows with more layout in them. The tiles never
-reached in the partition lie over the twelve SRAM banks or at their edges:
-most are wholly under an SRAM, where the partition has no cells and only
-its M5 and M6 straps and the wires that cross the row, and the SRAMs
-themselves are black boxes with no layout to check. At the top, the draws
-still reached new tiles with every draw when they were stopped, so the top's
-remaining windows are unchecked for want of runs, not because the draw
-cannot reach them.
+The draws do not fall evenly on the die. In the partition's 30 draws,
+the tiles west of the bank row, full of logic, were drawn 8.3 times on
+average and up to 14 times, the tiles of the bank row 3.8 times; the
+command's draw favours windows with more layout in them. Of the 17 tiles
+never reached, 10 lie 94 to 100% under SRAM banks and hold no standard
+cell, where the partition has only its M5 and M6 straps and the wires that
+cross the row, and the SRAMs themselves are black boxes with no layout to
+check; 6 lie 27 to 83% under the banks; one (25, 0), south of the row with
+139 cells, was not reached either. The draw stopped reaching new tiles
+seven draws before the loop was stopped. At the top, every draw still
+reached new tiles when the draws were stopped for this release, so the
+top's 208 remaining tiles are unchecked for want of runs, not because the
+draw cannot reach them.
 
 What is not covered
 -------------------
 
-The windows listed as never reached were not checked. A full-die run of the
-deck was not made: at about half an hour for each fifth of the top on four
-cores, the remaining draws would take longer than this release allowed.
+The windows never reached were not checked: 17 of the partition's 192 and
+208 of the top's 962. A full-die run of the deck was not made: at about 25
+minutes for each draw of a fifth of the top on four cores, with fewer new
+tiles in each draw, the remaining top windows would take many more hours of
+draws than this release allowed.

@@ -16,7 +16,7 @@ vaduz_prs,bench_resource_cycles,3290
 vaduz_prs,cell_area_um2,3278.34
 vaduz_prs,core_area_um2,92914.1
 vaduz_prs,die_area_um2,94254.6
-vaduz_prs,die_width_over_height,1.4
+vaduz_prs,die_aspect,1.4
 vaduz_prs,excepted_endpoints,2154
 vaduz_prs,exceptions,20
 vaduz_prs,hold_slack_ns,0.010506

@@ -404,12 +404,3 @@ reason = "scan chains are stitched by location after placement"
 hold = { "u_ant*/scan_in" = 0 }
 stage = "layout"
 reason = "a segment of the top's flops is stitched in front of each partition chain after placement, so the partitions' scan_in pins are driven by top flops instead of ports and carry no data while scan_en is 0"
-
-# The die's aspect from the figures that the run measures. The locked goal
-# die_aspect names width_um and height_um, which no run measures, so it
-# stands in signoff/pending; this goal holds the same bounds.
-[[goal]]
-figure = "die_width_over_height"
-value = "die_width_um / die_height_um"
-min = 1.39
-max = 1.41

@@ -6,6 +6,10 @@ PARTITION_LIB_SS ?= $(PART)/abstract/prs_antenna_ss.lib
 PARTITION_LIB_FF ?= $(PART)/abstract/prs_antenna_ff.lib
 top_scripts = flow/top/setup.tcl flow/top/$(1).tcl $(PNR_HOOK) tools/tools.mk
 TOP_VARS = $(DONT_USE_vaduz_prs) $(TOOL_VERSIONS)
+# Every top stage reads the partition's abstract and both timing views, so
+# each stage's key holds their content: a stage whose key left them out kept
+# a placement made with an earlier partition's views (run t21).
+TOP_VIEWS = $(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF)
 
 .PHONY: floorplan-vaduz_prs pins-vaduz_prs pdn-vaduz_prs place-vaduz_prs cts-vaduz_prs route-vaduz_prs eco-vaduz_prs shift-final \
   picture-vaduz_prs picture-route-vaduz_prs shift-vaduz_prs shift-broken-vaduz_prs \
@@ -24,38 +28,38 @@ endef
 $(PARTITION_LIB_SS) $(PARTITION_LIB_FF): $(PARTITION_LEF)
 	@test -f $@ || { echo "missing $@"; exit 1; }
 
-$(TOP)/floorplan.key: $(TOP)/synth.v $(PARTITION_LEF) $(PARTITION_LIB_SS) FORCE
-	$(call update_key,$@,$(TOP)/synth.v $(PARTITION_LEF) $(PARTITION_LIB_SS) constraints/vaduz_prs/*.sdc $(call top_scripts,floorplan) flow/partition/scan_swap.tcl,$(TOP_VARS))
+$(TOP)/floorplan.key: $(TOP)/synth.v $(TOP_VIEWS) FORCE
+	$(call update_key,$@,$(TOP)/synth.v $(TOP_VIEWS) constraints/vaduz_prs/*.sdc $(call top_scripts,floorplan) flow/partition/scan_swap.tcl,$(TOP_VARS))
 $(TOP)/1_floorplan.odb: $(TOP)/floorplan.key
 	$(call run_top_stage,1_floorplan,flow/top/floorplan.tcl)
 
-$(TOP)/pins.key: $(TOP)/1_floorplan.odb FORCE
-	$(call update_key,$@,$(TOP)/1_floorplan.def constraints/vaduz_prs/*.sdc $(call top_scripts,pins),$(TOP_VARS))
+$(TOP)/pins.key: $(TOP)/1_floorplan.odb $(TOP_VIEWS) FORCE
+	$(call update_key,$@,$(TOP)/1_floorplan.def $(TOP_VIEWS) constraints/vaduz_prs/*.sdc $(call top_scripts,pins),$(TOP_VARS))
 $(TOP)/2_pins.odb: $(TOP)/pins.key
 	$(call run_top_stage,2_pins,flow/top/pins.tcl)
 
-$(TOP)/pdn.key: $(TOP)/2_pins.odb FORCE
-	$(call update_key,$@,$(TOP)/2_pins.def constraints/vaduz_prs/*.sdc $(call top_scripts,pdn),$(TOP_VARS))
+$(TOP)/pdn.key: $(TOP)/2_pins.odb $(TOP_VIEWS) FORCE
+	$(call update_key,$@,$(TOP)/2_pins.def $(TOP_VIEWS) constraints/vaduz_prs/*.sdc $(call top_scripts,pdn),$(TOP_VARS))
 $(TOP)/3_pdn.odb: $(TOP)/pdn.key
 	$(call run_top_stage,3_pdn,flow/top/pdn.tcl)
 
-$(TOP)/place.key: $(TOP)/3_pdn.odb FORCE
-	$(call update_key,$@,$(TOP)/3_pdn.def constraints/vaduz_prs/*.sdc /opt/signoff/sdc.tcl $(call top_scripts,place) flow/dft/stitch.tcl,$(TOP_VARS))
+$(TOP)/place.key: $(TOP)/3_pdn.odb $(TOP_VIEWS) FORCE
+	$(call update_key,$@,$(TOP)/3_pdn.def $(TOP_VIEWS) constraints/vaduz_prs/*.sdc /opt/signoff/sdc.tcl $(call top_scripts,place) flow/dft/stitch.tcl,$(TOP_VARS))
 $(TOP)/4_place.odb: $(TOP)/place.key
 	$(call run_top_stage,4_place,flow/top/place.tcl)
 
-$(TOP)/cts.key: $(TOP)/4_place.odb $(PARTITION_LIB_FF) FORCE
-	$(call update_key,$@,$(TOP)/4_place.def $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) constraints/vaduz_prs/*.sdc /opt/signoff/sdc.tcl $(call top_scripts,cts),$(TOP_VARS))
+$(TOP)/cts.key: $(TOP)/4_place.odb $(TOP_VIEWS) FORCE
+	$(call update_key,$@,$(TOP)/4_place.def $(TOP_VIEWS) constraints/vaduz_prs/*.sdc /opt/signoff/sdc.tcl $(call top_scripts,cts),$(TOP_VARS))
 $(TOP)/5_cts.odb: $(TOP)/cts.key
 	$(call run_top_stage,5_cts,flow/top/cts.tcl)
 
-$(TOP)/route.key: $(TOP)/5_cts.odb FORCE
-	$(call update_key,$@,$(TOP)/5_cts.def $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) constraints/vaduz_prs/*.sdc /opt/signoff/sdc.tcl $(call top_scripts,route),$(TOP_VARS))
+$(TOP)/route.key: $(TOP)/5_cts.odb $(TOP_VIEWS) FORCE
+	$(call update_key,$@,$(TOP)/5_cts.def $(TOP_VIEWS) constraints/vaduz_prs/*.sdc /opt/signoff/sdc.tcl $(call top_scripts,route),$(TOP_VARS))
 $(TOP)/6_route.odb: $(TOP)/route.key
 	$(call run_top_stage,6_route,flow/top/route.tcl)
 
-$(TOP)/eco.key: $(TOP)/6_route.odb FORCE
-	$(call update_key,$@,$(TOP)/6_route.def $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) constraints/vaduz_prs/*.sdc /opt/signoff/sdc.tcl $(call top_scripts,eco),$(TOP_VARS))
+$(TOP)/eco.key: $(TOP)/6_route.odb $(TOP_VIEWS) FORCE
+	$(call update_key,$@,$(TOP)/6_route.def $(TOP_VIEWS) constraints/vaduz_prs/*.sdc /opt/signoff/sdc.tcl $(call top_scripts,eco),$(TOP_VARS))
 $(TOP)/7_eco.odb: $(TOP)/eco.key
 	$(call run_top_stage,7_eco,flow/top/eco.tcl)
 

@@ -60,3 +60,8 @@ t23,vaduz_prs,sign-off (whole),13.0,0.0,10.5,0,0,3278,19149 synthesized,70632c9,
 t24,vaduz_prs,sign-off (whole; release bars: fails on the two open items),13.0,0.0,10.5,0,0,3278,19149 synthesized,70632c9,t22_release.rst
 p27,prs_antenna,sign-off drc only (29 window draws; 175 of 192 tiles with the whole runs),,,,,0,,,70632c9 (layout of p26),t25_drc_windows.rst
 t25,vaduz_prs,sign-off drc only (10 window draws; 754 of 962 tiles with the whole runs),,,,,0,,,70632c9 (layout of t23),t25_drc_windows.rst
+t26,vaduz_prs,eco (placement with the earlier partition's views; rebuilds t21's 234199 um),,,,,,,,fae3691,t26_repeatability.rst
+t27,vaduz_prs,clock tree (two builds from empty folders; DEFs equal to the release),,,,,,,,fae3691,t26_repeatability.rst
+p28,prs_antenna,sign-off (whole; release bars),9.2,0.0,9.1,0,0,8931,55537 synthesized,fae3691,t28_release.rst
+t28,vaduz_prs,sign-off (whole; open: ir tool item),13.0,0.0,10.5,0,0,3278,19149 synthesized,fae3691,t28_release.rst
+t29,vaduz_prs,sign-off (whole; release bars: fails on the ir tool item),13.0,0.0,10.5,0,0,3278,19149 synthesized,fae3691,t28_release.rst

@@ -31,7 +31,7 @@ findings stay planned until their sign-off run exists.
      - ``test=resets``, ``test=bist``, netlist simulation from random
        starts
      - covered (testbench, and sign-off gatesim on the final netlists of
-       both levels, runs p26 and t23)
+       both levels, runs p28 and t28)
    * - R2
      - Credits counted only full groups. At ``LANES`` 6, comb 12 and 100
        PRBs a symbol has 16 groups and 4 tones, so the 17th step never
@@ -77,7 +77,7 @@ findings stay planned until their sign-off run exists.
      - four-state reset check, ``test=muted,saturation``,
        ``test=partial``, ``test=regs``, the three ``test=bist`` runs
      - covered (testbench, and the four-state reset check on the final
-       netlists, run t23)
+       netlists, run t28)
    * - R6
      - A core reset between the core raising the acknowledge and the
        register side sampling it returned read data 0. A toggle handshake
@@ -114,9 +114,9 @@ findings stay planned until their sign-off run exists.
        5.4 um.
      - sign-off ir at both levels on the full-load workload, and the
        project's flat IR check over both levels
-     - covered: 0.34% and 0.38% in the partition (p26), and 1.61% (VDD)
+     - covered: 0.34% and 0.38% in the partition (p28), and 1.61% (VDD)
        and 2.36% (VSS) at 1.25 times full load over both levels (flat
-       check, run t23). The top's own sign-off ir figure stays open as a
+       check, run t28). The top's own sign-off ir figure stays open as a
        tool item, see ``signoff/pending``
    * - R9
      - The shipped SRAM Liberty gives 1.345 pJ a clock edge, about 3.8
@@ -138,7 +138,7 @@ findings stay planned until their sign-off run exists.
      - Enable computed one cycle early and launched from a register clocked
        ahead of the balanced tree, with the offset in the clock budget.
      - sign-off timing, gating check at SS after the clock tree
-     - covered: sign-off slack and clocks at the top (t23) with the enable
+     - covered: sign-off slack and clocks at the top (t28) with the enable
        register on its early tap
    * - R11
      - M5 is vertical, so along the bank row only M6, and M4 and M2 beside
@@ -156,7 +156,7 @@ findings stay planned until their sign-off run exists.
      - medium
      - A strip of top rows about 5 um wide along the east edge.
      - sign-off electrical at the top
-     - covered: electrical passes at the top (t23)
+     - covered: electrical passes at the top (t28)
    * - F1
      - After a core reset the ingress threw away the first valid symbol, so
        every later resource was one symbol out.
@@ -194,7 +194,7 @@ findings stay planned until their sign-off run exists.
      - covered: shift passes on all 32 chains, one capture edge of each
        clock with the resets released changes 12,529 of 41,161
        ``clk_core`` flops as their D pins give, and capture meets setup
-       and hold at SS and FF (run t23). Fault coverage is not measured
+       and hold at SS and FF (run t28). Fault coverage is not measured
    * - F5
      - The asynchronous assertion of a reset reached synchronous resets and
        clock-gate enables at a time unrelated to the clock, which could

@@ -1,12 +1,34 @@
-Release 1.0
-===========
+Release 1.0.1
+=============
 
-Release 1.0 of Vaduz-PRS is commit 70632c9: the top level ``vaduz_prs``
+Release 1.0.1 of Vaduz-PRS is commit fae3691: the top level ``vaduz_prs``
 with four copies of the hardened partition ``prs_antenna``, on ASAP7 at
-1.41 GHz. The RTL is frozen at commit a4bb66a. Commits after 70632c9 change
-only the README, these pages, the run records under ``runs/``, the picture
-target of the Makefile and the DRC coverage script; none of them changes a
-file that the build or the sign-off reads.
+1.41 GHz. The RTL is frozen at commit a4bb66a. Release 1.0.1 changes no RTL,
+constraint, layout script or layout of release 1.0 (commit 70632c9). Commits
+after fae3691 change only the README, these pages and the run records under
+``runs/``.
+
+Changes from 1.0
+----------------
+
+* The locked aspect goal ``die_aspect`` now names the figures that the
+  sign-off command measures (``die_width_um / die_height_um``). Its pending
+  item and the project's stand-in goal ``die_width_over_height`` are gone,
+  and the goal passes at the top (1.400, within 1.39 to 1.41).
+* Every stage key of the top's flow holds the partition's abstract and
+  its SS and FF timing views (``flow/top.mk``). The placement key left them
+  out, so a build folder could keep a top placement made with an earlier
+  partition's views, as run t21 did (``runs/t26_repeatability.rst``). A
+  build from an empty folder gives the same layout as before.
+* The checks' bad inputs were run on the release layouts. DRC windows
+  were drawn further, in the partition until the draws stopped reaching
+  new ones and at the top until this release was made. The top's
+  placement and clock tree were rebuilt twice from empty build folders
+  with equal results.
+
+No figure moved from 1.0: the layouts are equal to 1.0's (the same
+``6_eco.def`` and ``7_eco.def``, and GDS equal apart from their dates), and
+every figure of the sign-off runs and the project's checks equals 1.0's.
 
 Contents
 --------
@@ -39,8 +61,9 @@ by make; none is kept in the repository.
 Verdicts
 --------
 
-From ``make signoff`` on a clean checkout of 70632c9, with ``build/`` empty,
-and ``make release`` after it (``runs/t22_release.rst``):
+From ``make signoff`` on a clean checkout of fae3691 beside the project's
+workspace, with ``build/`` empty, and ``make release`` after it
+(``runs/t28_release.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -49,24 +72,22 @@ and ``make release`` after it (``runs/t22_release.rst``):
      - Run
      - Verdict
    * - ``prs_antenna``
-     - p26, whole run with the release bars
-     - SIGNOFF PASS: 28 passed; not applicable: lock, frozen, antenna,
-       rebuilt, levels, faults
+     - p28, whole run with the release bars
+     - SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
    * - ``vaduz_prs``
-     - t23, whole run
-     - SIGNOFF OPEN: 27 passed; open: ir, goals; not applicable: lock,
-       frozen, antenna, rebuilt, faults
+     - t28, whole run
+     - SIGNOFF OPEN: 29 passed; open: ir; not applicable: frozen, antenna,
+       rebuilt, faults
    * - ``vaduz_prs``
-     - t24, whole run with the release bars
-     - SIGNOFF FAIL: 27 passed; failed: ir, goals; not applicable: lock,
-       frozen, antenna, rebuilt, faults. The two items are the open items
-       below, which the release bars do not allow; every figure equals
-       t23's.
+     - t29, whole run with the release bars
+     - SIGNOFF FAIL: 29 passed; failed: ir; not applicable: frozen,
+       antenna, rebuilt, faults. The ``ir`` item is the open item below,
+       which the release bars do not allow; every figure equals t28's.
 
-The lock check reads as not applicable in these runs, because the clean
-checkout stood outside the project's workspace, where the locked limits
-lie. ``signoff lock`` in the workspace compares the same committed files
-and passes.
+The lock check now runs in both levels' runs and passes, because the
+clean checkout stood beside the workspace that holds the locked limits (in
+1.0 it stood outside and read as not applicable).
 
 Targets against figures
 -----------------------
@@ -97,39 +118,49 @@ Open items
        instead of over the partition's M6 supply pins. The flat check
        ``ir_rule`` stands in: 1.61% and 2.36% at 1.25 times full load,
        within 3%.
-   * - Top ``goals:die_aspect`` (``signoff/pending``, locked limit)
-     - error: no figure ``width_um``
-     - The locked formula ``width_um / height_um`` names figures that no run
-       measures. The die's aspect is 1.400, and the project's goal on
-       ``die_width_um / die_height_um`` passes within 1.39 to 1.41.
-   * - DRC on the whole die
-     - 17 of the partition's 192 and 208 of the top's 962 windows never
-       drawn (``runs/t25_drc_windows.rst``)
+   * - DRC windows never checked
+     - 12 of the partition's 192 and 25 of the top's 962 windows never
+       drawn
      - The sign-off command checks a fifth of each die's 10 um windows a
-       run; further draws with ``--seed`` reached the windows counted
-       there, and the windows never drawn were not checked.
+       run, and further draws with ``--seed`` favour windows with more
+       layout in them. In the partition the draws went on until 11 in a row
+       reached no new window; the 12 left lie under the SRAM banks, two of
+       them with 47 and 42 standard cells. At the top they were stopped
+       for this release while each still reached one to four new windows;
+       the 25 left lie over the partitions and SRAMs and hold no top cell
+       (``runs/t30_drc_windows.rst``). The windows never drawn were not
+       checked, and no full-die run was made.
    * - Fault coverage
      - not measured
      - No ATPG has been run. The shift simulation passes on all 32 chains
        and one capture edge of each clock is simulated.
+   * - Mutants of a second draw
+     - 24 of 30 caught (80%, bar 85%) with ``--seed 2`` at the top
+     - The sign-off runs' own draw passes. A second draw on the release
+       sources left nine survivors in the partition's BIST and reset
+       logic, the ingress, a bank, the phase generator and the scheduler,
+       for which the bench has no test yet (``doc/verification.rst``).
+   * - Hand-off views in a chip flow
+     - not read back
+     - The views are built and listed in the manifest, but no chip-level
+       flow has read them.
 
 Rebuilding
 ----------
 
 On a machine with the tools of ``tools/README.rst``, the ASAP7 platform
-under ``$FLOW_HOME`` and the sign-off command:
+under ``$FLOW_HOME`` and the sign-off command, from a checkout that stands
+beside the workspace holding the locked limits:
 
 .. code-block:: sh
 
-   git checkout 70632c9
+   git checkout fae3691
    make signoff      # layouts, sign-off of both levels, checks, scan, hand-off
    make release      # the top's run with the release bars
+   make checks-bad   # the project's checks on their bad inputs
 
-The README's picture is drawn by ``make gds-picture`` of a later commit
-from the same GDS. ``make signoff`` on a clean checkout took two hours
-(15:14 to 17:12 for p26/t23, with other runs beside it on 15 cores). The layouts of the clean
+``make signoff`` on a clean checkout took two hours (21:08 to 23:16 for
+p28/t28, with DRC draws beside it on 15 cores). The layouts of the clean
 run are ``6_eco.def`` (partition, MD5 44534816...) and ``7_eco.def`` (top,
-MD5 57648199...); a repeat of the top's stages gave the same top layout,
-but one earlier run of the top from equal inputs did not
-(``runs/p24_partition_hold.rst``), so compare a rebuild's layout with
-these before taking its figures for the release's.
+MD5 57648199...). Two further builds of the top's placement and clock tree
+from empty build folders gave the same DEFs (``runs/t26_repeatability.rst``).

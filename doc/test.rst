@@ -221,7 +221,7 @@ is not measured.
 flops (``u_sched``) to 1 in a copy of the top netlist, so that these flops
 take their scan input at the capture edge, and passes only if the capture
 run then fails. The figures below come from the final netlists of the
-clean run p26/t23 (``7_eco`` at the top).
+clean run p28/t28 (``7_eco`` at the top).
 
 .. list-table::
    :header-rows: 1

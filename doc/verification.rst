@@ -241,10 +241,9 @@ Project checks
 Short scripts of the project cover what the sign-off command does not.
 ``make checks`` runs them on the final netlists and parasitics of the
 sign-off runs, and ``make shift-final`` runs the scan shift and capture
-simulations. The result is that of the clean release run p26/t23. The
+simulations. The result is that of the clean release run p28/t28. The
 last column names the bad input on which each check was seen to fail, with
-the figures of ``make checks-bad`` on the layouts of run t18; it was not
-run again on the release layouts.
+the figures of ``make checks-bad`` on the layouts of that run.
 ``make checks-bad`` writes the bad inputs of ``flat_timing``,
 ``gated_flops``, ``power_ratios`` and ``reset_xcheck`` and passes only if
 each of these checks fails on them for the reason expected.
@@ -255,7 +254,7 @@ each of these checks fails on them for the reason expected.
 
    * - Check
      - What it does
-     - Result (p26, t23)
+     - Result (p28, t28)
      - Bad input that failed
    * - ``reset_xcheck``
      - Simulates both levels from an unknown state through reset and
@@ -274,7 +273,7 @@ each of these checks fails on them for the reason expected.
      - pass, 32 chains of 1,288 to 1,290 flops, capture with 12,529 of
        41,161 ``clk_core`` flops changed
      - the same netlist with chain 0 cut, and with the scan enable of the
-       scheduler flops tied to 1 (263 capture errors in t23), which fail
+       scheduler flops tied to 1 (263 capture errors in t28), which fail
        as they must
    * - ``flat_timing``
      - Times both levels together from their final netlists and
@@ -286,7 +285,7 @@ each of these checks fails on them for the reason expected.
      - pass, worst setup +16.5 ps (SS) and hold +9.1 ps (FF), every
        register clocked in every mode
      - the functional constraints with 30 ps more setup and 32 ps more
-       hold uncertainty (setup -16.2 ps at SS, hold -22.4 ps at FF), and
+       hold uncertainty (setup -13.5 ps at SS, hold -22.9 ps at FF), and
        the clock of one bank's data registers stopped (128 registers
        unclocked)
    * - ``clock_tree``
@@ -306,8 +305,8 @@ each of these checks fails on them for the reason expected.
      - Standard-cell power at TT from simulated activity of the final
        netlists: full load, idle and partial load.
      - pass, idle 0.6% and partial 17.2% of 212.6 mW
-     - every clock gate's enable tied to 1 (idle 48.4% and partial 54.5%
-       of 217.2 mW)
+     - every clock gate's enable tied to 1 (idle 48.6% and partial 54.7%
+       of 216.6 mW)
    * - ``ir_rule``
      - Static drop of both levels solved flat, each partition's cells and
        supply wiring placed into the top, against 3% at 1.25 times full
@@ -331,7 +330,17 @@ What is not covered
   the power views are scaled, so the figures that rest on them are
   estimates.
 * The symbol buffer and the estimator, which the testbench stands in for.
+* Mutants beyond the sign-off draw. The sign-off runs draw their mutants
+  with the default seed, and the bench catches enough of them. A second
+  draw of the top (``--seed 2``) on the release sources caught 24 of 30
+  mutants over all modules (80%, under the 85% that a sign-off draw
+  needs) and 17 of 20 in control logic. Its nine survivors lie in the
+  partition's BIST data input, the ingress flush count, a register
+  file's write gate and a bank's reset, the BIST comparator's reset, the
+  register-clock reset synchronizer, a bank's saturation value, the phase
+  generator's lane start and two terms of the scheduler. The bench has
+  no test for them yet.
 * DRC of the whole die. Each sign-off run checks a fifth of the 10 um
-  windows, and further draws on the release layouts (runs p27 and t25,
-  ``runs/t25_drc_windows.rst``) reached 175 of the partition's 192 windows
-  and 754 of the top's 962. The windows never drawn were not checked.
+  windows, and further draws on the release layouts (runs p29 and t30,
+  ``runs/t30_drc_windows.rst``) reached 180 of the partition's 192 windows
+  and 937 of the top's 962. The windows never drawn were not checked.

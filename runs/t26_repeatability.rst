@@ -2,22 +2,19 @@ t26 and t27: why run t21 placed the top differently
 ====================================================
 
 Run t21 signed off a top of 234,199 um of wire, and the clean run t22,
-from what looked like the same inputs, one of 228,280 um. The two layouts
-had equal ``3_pdn.odb``, equal partition views and equal stage keys, and
-ran at eight threads. t21's build folder was later overwritten, so its own
-logs could not be compared line by line; the one line kept from it is the
-global placer's first timing-driven repair:
-
-.. code-block:: text
-
-   t21:  [INFO GPL-0107] Timing-driven: repair_design delta area: 115.167 um^2 (+4.32%)
-   t22:  [INFO GPL-0107] Timing-driven: repair_design delta area: 117.529 um^2 (+4.41%)
+from what looked like the same inputs, one of 228,280 um. Compared after
+the runs, the two build folders held equal ``3_pdn.odb``, partition views
+and stage keys, and both ran at eight threads. t21's build folder was later overwritten, so its own
+logs could not be compared line by line. The one line kept from it is the
+global placer's first timing-driven repair, which added 115.167 um2 of
+cells in t21 and 117.529 um2 in t22 (the lines are quoted in
+``tools/README.rst``).
 
 Cause
 -----
 
 Two older build folders, made before the partition's hold change (p24),
-print 115.167 um^2 in the same line. The top's placement reads the
+give 115.167 um2 in the same repair. The top's placement reads the
 partition's timing views, but the placement key held only ``3_pdn.def``,
 the constraints and the scripts. When the partition changed, the top's
 floorplan ran again and wrote the same DEF, so the pin, supply and
@@ -35,15 +32,15 @@ earlier build, and the later stages with the release views:
 
    * - Build
      - First timing-driven repair
-     - Routed wire (laypnr)
+     - Routed wire (layout flow)
    * - t21 (quoted)
-     - 115.167 um^2
+     - 115.167 um2
      - 234,199 um (sign-off)
    * - t26, placement with the earlier views
-     - 115.167 um^2
+     - 115.167 um2
      - 234,199 um
    * - Release (t22, p28/t28)
-     - 117.529 um^2
+     - 117.529 um2
      - 228,280 um
 
 Against the release placement, the log of t26's placement is equal line
@@ -70,8 +67,9 @@ Two clones of fae3691, each with an empty build folder, built the top's
 placement and clock tree with ``make cts-vaduz_prs`` at the flow's eight
 threads, one after the other, while DRC draws and the clean sign-off run
 loaded the machine. The environment of the two builds differs only in the
-working directory. Their logs differ only in paths, run times and the
-checksums of reports that name their paths.
+working directory, and every log names the same build of the layout
+tool. Their logs differ only in paths, run times and the checksums of
+reports that name their paths.
 
 .. list-table::
    :header-rows: 1

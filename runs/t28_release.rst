@@ -106,6 +106,26 @@ layouts): they add 30 ps of setup and 32 ps of hold uncertainty to the
 release's +16.5 and +9.1 ps. The power of the open-gate netlist moved from
 217.2 to 216.6 mW with the partition's hold change (p24).
 
+A second mutant draw
+--------------------
+
+The mutants of the sign-off runs come from the command's default draw. A
+second draw at the top on the sources of fae3691
+(``signoff run signoff/vaduz_prs.toml --only mutants --seed 2``) failed:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1206 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+Control logic passed (17 of 20). The nine survivors lie in
+``prs_antenna.v`` (the BIST data input), ``ingress.v`` (the flush count),
+``rf_128x64.v`` (a write gate's reset term), ``mbist_cmp.v`` (its reset),
+``reset_sync.v`` (the register-clock synchronizer), ``bank.v`` (a
+saturation value), ``phase_gen.v`` (the lane start) and two terms of
+``occasion_sched.v``. The bench has no test for them yet; they are listed
+in ``doc/verification.rst``.
+
 What was not run
 ----------------
 

@@ -119,15 +119,15 @@ Open items
        ``ir_rule`` stands in: 1.61% and 2.36% at 1.25 times full load,
        within 3%.
    * - DRC windows never checked
-     - 12 of the partition's 192 and 25 of the top's 962 windows never
+     - 12 of the partition's 192 and 20 of the top's 962 windows never
        drawn
      - The sign-off command checks a fifth of each die's 10 um windows a
        run, and further draws with ``--seed`` favour windows with more
        layout in them. In the partition the draws went on until 11 in a row
        reached no new window; the 12 left lie under the SRAM banks, two of
        them with 47 and 42 standard cells. At the top they were stopped
-       for this release while each still reached one to four new windows;
-       the 25 left lie over the partitions and SRAMs and hold no top cell
+       for this release while each still reached up to two new windows;
+       the 20 left lie over the partitions and SRAMs and hold no top cell
        (``runs/t30_drc_windows.rst``). The windows never drawn were not
        checked, and no full-die run was made.
    * - Fault coverage

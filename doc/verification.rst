@@ -343,4 +343,4 @@ What is not covered
 * DRC of the whole die. Each sign-off run checks a fifth of the 10 um
   windows, and further draws on the release layouts (runs p29 and t30,
   ``runs/t30_drc_windows.rst``) reached 180 of the partition's 192 windows
-  and 937 of the top's 962. The windows never drawn were not checked.
+  and 942 of the top's 962. The windows never drawn were not checked.

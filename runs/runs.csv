@@ -66,4 +66,4 @@ p28,prs_antenna,sign-off (whole; release bars),9.2,0.0,9.1,0,0,8931,55537 synthe
 t28,vaduz_prs,sign-off (whole; open: ir tool item),13.0,0.0,10.5,0,0,3278,19149 synthesized,fae3691,t28_release.rst
 t29,vaduz_prs,sign-off (whole; release bars: fails on the ir tool item),13.0,0.0,10.5,0,0,3278,19149 synthesized,fae3691,t28_release.rst
 p29,prs_antenna,sign-off drc only (25 further window draws; 180 of 192 tiles; the last 11 reached none),,,,,0,,,fae3691 (layout of p28),t30_drc_windows.rst
-t30,vaduz_prs,sign-off drc only (21 further window draws; 937 of 962 tiles; still 1 to 4 new a draw when stopped),,,,,0,,,fae3691 (layout of t28),t30_drc_windows.rst
+t30,vaduz_prs,sign-off drc only (25 further window draws; 942 of 962 tiles; still up to 2 new a draw when stopped),,,,,0,,,fae3691 (layout of t28),t30_drc_windows.rst

@@ -11,7 +11,7 @@ thread count per loop, beside the other work:
 .. code-block:: sh
 
    signoff run signoff/prs_antenna.toml --only drc --seed SEED -j 3 --out OUT   # p29
-   signoff run signoff/vaduz_prs.toml --only drc --seed SEED -j 4 --out OUT     # t30 (-j 3 for seeds 500 to 501 and 600 to 601)
+   signoff run signoff/vaduz_prs.toml --only drc --seed SEED -j 4 --out OUT     # t30 (-j 3 for seeds 500 to 502 and 600 to 602)
 
 ``scripts/drc_windows.py`` puts each window on its tile, and
 ``scripts/drc_coverage.py`` counts the tiles reached, draw by draw in the
@@ -57,23 +57,19 @@ banks' north edge, hold 47 and 42 standard cells that no window checked.
 Top
 ---
 
-Seeds 352 to 362, 400 to 405, 500, 501, 600 and 601 (21 draws) followed
-t25's ten. In the order in which they ended, they reached 27, 20, 24, 7,
-14, 16, 12, 14, 8, 5, 6, 4, 6, 3, 3, 3, 1, 3, 4, 2 and 1 new tiles. With
-the whole runs, 6,562 windows reached 937 of the 962 tiles. Every draw
-still reached a new tile, so the condition of five draws in a row without
-one was not met; the draws were stopped to make this release, with each
-new draw adding one to four tiles. The 25 tiles never reached:
+Seeds 352 to 363, 400 to 406, 500 to 502 and 600 to 602 (25 draws)
+followed t25's ten. In the order in which they ended, they reached 27,
+20, 24, 7, 14, 16, 12, 14, 8, 5, 6, 4, 6, 3, 3, 3, 1, 3, 4, 2, 1, 2, 1, 0
+and 2 new tiles. With the whole runs, 7,334 windows reached 942 of the 962
+tiles. Only one draw (seed 602) reached no new tile, so the condition of
+five draws in a row without one was not met; the draws were stopped to
+make this release, with each draw still adding up to two tiles. The 20
+tiles never reached:
 
 .. code-block:: text
 
    tile 0,12 at (0.0, 119.8) um: 75% under macros, 0 standard cells of this level
-   tile 6,16 at (58.9, 159.7) um: 100% under macros, 0 standard cells of this level
    tile 10,12 at (98.2, 119.8) um: 72% under macros, 0 standard cells of this level
-   tile 10,21 at (98.2, 209.6) um: 100% under macros, 0 standard cells of this level
-   tile 10,22 at (98.2, 219.6) um: 100% under macros, 0 standard cells of this level
-   tile 13,9 at (127.6, 89.8) um: 100% under macros, 0 standard cells of this level
-   tile 15,20 at (147.3, 199.6) um: 100% under macros, 0 standard cells of this level
    tile 16,6 at (157.1, 59.9) um: 41% under macros, 0 standard cells of this level
    tile 18,2 at (176.7, 20.0) um: 100% under macros, 0 standard cells of this level
    tile 18,3 at (176.7, 29.9) um: 100% under macros, 0 standard cells of this level
@@ -94,7 +90,7 @@ new draw adding one to four tiles. The 25 tiles never reached:
    tile 30,8 at (294.5, 79.8) um: 100% under macros, 0 standard cells of this level
 
 Every one of them lies over a macro of the top (the four partitions and the
-top's two SRAMs), 22 of them wholly, and none holds a standard cell of the
+top's two SRAMs), 17 of them wholly, and none holds a standard cell of the
 top. Only the top's straps and the wires that cross the partitions are
 drawn there, and the partitions' own layout is checked at the partition's
 level. These top windows were still not checked.
@@ -102,9 +98,9 @@ level. These top windows were still not checked.
 What is not covered
 -------------------
 
-The windows never drawn were not checked: 12 of the partition's 192 and 25
+The windows never drawn were not checked: 12 of the partition's 192 and 20
 of the top's 962. At the top the draws were stopped while still reaching
 new windows. No full-die run of the deck was made. A window whose best tile
-holds less than three times the shapes of the next is marked unsure (520
-of the top's 6,562 windows and 33 of the partition's 2,145), and its tile
+holds less than three times the shapes of the next is marked unsure (583
+of the top's 7,334 windows and 33 of the partition's 2,145), and its tile
 may be a neighbour of the one counted.

@@ -188,7 +188,8 @@ Register map
 ------------
 
 Unmapped addresses read 0 and ignore writes. Fields not listed read 0.
-Every register returns to 0 on a core reset, except ``ID``.
+Every register returns to 0 on a core reset, except ``ID``. Entries marked
+1.1 are new in release 1.1, and release 1.0 leaves ``0x001C`` unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +201,8 @@ Every register returns to 0 on a core reset, except ``ID``.
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x50525301``
+     - ``0x50525302``. The low byte is the revision, 2 from release 1.1
+       and 1 in release 1.0.
    * - ``0x0004``
      - ``CTRL``
      - RW
@@ -213,7 +215,8 @@ Every register returns to 0 on a core reset, except ``ID``.
      - ``STATUS``
      - RO
      - [0] ``busy`` (a resource in progress), [1] ``ready`` (bank sweep
-       done), [2] ``bist_done``, [3] ``bist_fail``
+       done), [2] ``bist_done``, [3] ``bist_fail``, [4] ``stop_hit``
+       (1.1, the occasion stop has cleared ``run``)
    * - ``0x0010``
      - ``OCC_COUNT``
      - RO
@@ -227,6 +230,11 @@ Every register returns to 0 on a core reset, except ``ID``.
      - RW1C
      - [3:0] short symbol, [7:4] long symbol, one bit per antenna; sticky,
        a 1 written clears the bit
+   * - ``0x001C``
+     - ``OCC_STOP``
+     - RW
+     - 1.1. [15:0] ``count``, walk ends left before ``run`` is cleared,
+       0 when disarmed
    * - ``0x0020``
      - ``BIST_CTRL``
      - WO
@@ -366,6 +374,46 @@ walk over no runnable resource still counts as an occasion. Clearing
 ``ant_en`` and ``NUM_RES`` take effect at the next resource. Setting
 ``run`` with ``ant_en`` at 0 runs the walk with no antenna, so no beats
 are taken and no estimates leave.
+
+Occasion stop
+~~~~~~~~~~~~~
+
+From release 1.1, ``OCC_STOP`` stops the scheduler after a given number of
+walks. While ``count`` is not 0, every walk end decrements it. The walk end
+that takes it from 1 to 0 also clears ``run`` in the same ``clk_core``
+cycle and sets ``stop_hit``, so the scheduler starts no further walk. A
+later write of ``CTRL`` with ``run`` at 1 starts the scheduler again.
+
+A read of ``OCC_STOP`` returns the walk ends left. The count changes only
+at walk ends and by writes, and a write of 0 disarms it. A walk that is
+stopped by clearing ``run`` has no walk end, so it leaves both ``count``
+and ``OCC_COUNT`` unchanged, and the next walk starts the same occasion
+again. ``stop_hit`` stays set until a write to ``OCC_STOP`` of any value or
+a core reset. A core reset sets ``count`` to 0, and a register-port reset
+alone leaves ``count`` and ``stop_hit`` as they are.
+
+An access is performed in one ``clk_core`` cycle, which can be the cycle of
+a walk end. The outcome of each such meeting is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - In the cycle of a walk end
+     - Outcome
+   * - Write to ``OCC_STOP``
+     - The written count is taken. That walk end neither decrements nor
+       expires it, and ``stop_hit`` is cleared. ``OCC_COUNT`` advances.
+   * - Write to ``CTRL`` when the walk end takes ``count`` from 1 to 0
+     - ``ant_en`` takes the written value. ``run`` is cleared whatever
+       was written, and ``stop_hit`` is set.
+   * - Read of ``OCC_STOP``, ``CTRL``, ``STATUS`` or ``OCC_COUNT``
+     - The values from before the walk end are returned. When the count
+       expires in that cycle, ``OCC_STOP`` reads 1, ``CTRL.run`` reads 1
+       and ``STATUS.stop_hit`` reads 0.
+
+A write to ``CTRL`` in the cycle after the expiry sets ``run`` again and
+restarts the scheduler, with ``stop_hit`` still set.
 
 Arithmetic
 ----------

@@ -116,9 +116,11 @@ check-floorplan_targets:
 # Each partition's cells and supply wiring are placed into the top, so that
 # their current enters the top's grid over the partition's own straps. The
 # power of each instance comes from the sign-off runs' power tables.
-IR_RULE_ARGUMENTS = --partition-def $(BUILD)/prs_antenna/final.def --top-def $(BUILD)/vaduz_prs/final.def \
+CHECK_TOP_DEF ?= $(BUILD)/vaduz_prs/final.def
+CHECK_TOP_POWER ?= $(SIGNOFF_RUNS)/vaduz_prs/power/instances.tsv
+IR_RULE_ARGUMENTS = --partition-def $(BUILD)/prs_antenna/final.def --top-def $(CHECK_TOP_DEF) \
   --partition-power $(SIGNOFF_RUNS)/prs_antenna/power/instances.tsv \
-  --top-power $(SIGNOFF_RUNS)/vaduz_prs/power/instances.tsv --config signoff/vaduz_prs.toml \
+  --top-power $(CHECK_TOP_POWER) --config signoff/vaduz_prs.toml \
   --rc $(PLATFORM_DIR)/setRC.tcl --tech-lef $(TECH_LEF) --lefs '$(CELL_LEFS)' --solver '$(CHECK_IR_SOLVER)'
 check-ir_rule:
 	$(call run_check,ir_rule,$(IR_RULE_ARGUMENTS) --out $(CHECKS)/ir_rule)

@@ -2,10 +2,13 @@ include = "signoff/vaduz_prs.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "vaduz_prs"
+
 [files]
-synth = "build/vaduz_prs/synth.v"
-def = "build/vaduz_prs/final.def"
-gds = "build/vaduz_prs/final.gds"
+synth = "build/$layout/synth.v"
+def = "build/$layout/final.def"
+gds = "build/$layout/final.gds"
 
 [[mode]]
 name = "func"

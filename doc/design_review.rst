@@ -6,7 +6,9 @@ no part in it. They worked concrete cases through the plan and recomputed
 its budgets, and each fault below comes with the case that fails. Every
 fault was fixed in the plan or the specification, and no requirement was
 relaxed. R1 to R12 are the review's findings, and F1 to F6 were found
-later. "Covered" means that the named testbench runs pass on the RTL in the
+later. E1 to E4 are the findings of the same review of the release 1.1
+change (the occasion stop count, made as an ECO on the routed top of
+release 1.0.1). "Covered" means that the named testbench runs pass on the RTL in the
 sign-off command's bench check and that the enumeration passes; layout
 findings stay planned until their sign-off run exists.
 
@@ -217,3 +219,60 @@ findings stay planned until their sign-off run exists.
        symbol), ``test=combs`` with one tone per symbol (steps across
        symbols)
      - covered
+   * - E1
+     - The new count flops are placed on the nearest clock leaf, which beside
+       the scheduler is the root-gated clock. The host arms ``OCC_STOP`` on
+       an idle block: the one-cycle write strobe rises with ``pending``, the
+       root gate opens one edge late, the write is lost, and the block then
+       walks without limit.
+     - high
+     - The new flops take the ungated branch of ``clk_core`` that clocks
+       ``run_q`` and ``core_state``, behind a clock gate of their own whose
+       enable includes the synchronized core reset. The ECO stage clocks the
+       gate from the nearest ungated leaf and fails if a new flop's clock
+       passes the root gate or the early branch.
+     - ``test=regs`` (``OCC_STOP`` armed at 1 after more than ten idle
+       cycles) on the RTL and on the ECO netlist, sign-off bench and
+       gatesim; the ECO stage's clock path query, run e2
+     - covered (testbench on both netlists, ECO stage)
+   * - E2
+     - The host changes ``ant_en`` while running by writing ``CTRL`` with
+       ``run`` = 1. The write lands in the expiry cycle, the written run bit
+       stands, the count reaches 0 (disarmed) and the block runs without
+       limit, with nothing to show that the count expired.
+     - medium
+     - The automatic clear wins over the run bit of a ``CTRL`` write in the
+       same cycle, and the written ``ant_en`` is taken. A sticky
+       ``STATUS[4]`` (``stop_hit``) is set by the expiry and cleared by a
+       write to ``OCC_STOP`` or a core reset.
+     - ``test=regs`` (``CTRL`` written in the expiry cycle and one cycle
+       after it, ``stop_hit`` set and cleared) on the RTL and on the ECO
+       netlist
+     - covered (testbench on both netlists)
+   * - E3
+     - The released top is filled, so no site is free. Placing the new cells
+       either moves start cells or removes fill, and both fail a frozen
+       placement that names every start cell.
+     - high
+     - The ECO removes fill only where a new cell goes, places only the new
+       cells, and fills the rows again after routing. Removed and inserted
+       fill are counted apart from the added cells. The sign-off command
+       leaves fill out of its placement comparison, so the fill needs no
+       ``except`` entry there (an entry that matches no change fails).
+     - sign-off frozen (placement: no start cell moved or removed), drc
+       and lvs of the ECO configuration, run e2
+     - covered (sign-off of the ECO'd top)
+   * - E4
+     - The ECO lengthens the read-data paths into ``rdata_hold`` and the path
+       into ``run_q``. A stock timing repair then removes, resizes or
+       rewires start cells, and legalization moves their neighbours, which
+       the frozen placement forbids.
+     - medium
+     - Start cells and nets are dont_touch and firm during the ECO, and
+       repair acts on new cells and nets only. The slack into ``rdata_hold``
+       is read first: the tight paths come from the scheduler state, not
+       the SRAMs, so on bits 4 to 6 the term enters at the input of the
+       released read data's last inverter, through a NAND gate beside it,
+       and on the other bits at the D pin.
+     - sign-off slack and frozen of the ECO configuration, run e2
+     - covered (sign-off of the ECO'd top)

@@ -86,10 +86,15 @@ gds-eco: $(ECO)/final.gds
 eco: eco-tree eco-synth eco-vaduz_prs
 
 # Sign off the ECO'd top
-# The run starts in the patched copy, whose design.json names the patched
-# RTL and testbench, and its results go to build/signoff/vaduz_prs_eco.
-signoff-eco: $(ECO_TREE)/.patched $(ECO)/synth.v $(ECO)/final.gds sram-libs
-	cd $(ECO_TREE) && signoff run signoff/vaduz_prs_eco.toml -D layout=vaduz_prs_eco -j $(SIGNOFF_JOBS)
+# The runs start in the patched copy, whose design files name the patched
+# RTL and testbench. The partition is run there first, because the top's
+# check of its levels wants a partition run that passed on the same RTL, and
+# the partition's bench is the top's. Its layout and views are release
+# 1.0.1's. The results go to build/signoff/prs_antenna_eco and
+# build/signoff/vaduz_prs_eco.
+signoff-eco: $(ECO_TREE)/.patched $(ECO)/synth.v $(ECO)/final.gds $(PART)/final.gds sram-libs
+	cd $(ECO_TREE) && signoff run signoff/prs_antenna.toml -j $(SIGNOFF_JOBS) --out build/signoff/prs_antenna_eco
+	cd $(ECO_TREE) && signoff run signoff/vaduz_prs_eco.toml -D layout=vaduz_prs_eco -D partition_run=prs_antenna_eco -j $(SIGNOFF_JOBS)
 
 # Project checks on the ECO'd top
 # They run in the patched copy, so that the simulations take the patched

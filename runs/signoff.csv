@@ -27,3 +27,18 @@ vaduz_prs,setup_slack_ns,0.013024
 vaduz_prs,synth_cells,19149
 vaduz_prs,timed_endpoints,27205
 vaduz_prs,wire_length_um,228280
+vaduz_prs_eco,bench_resource_cycles,3290
+vaduz_prs_eco,cell_area_um2,3299.8
+vaduz_prs_eco,core_area_um2,92914.1
+vaduz_prs_eco,die_area_um2,94254.6
+vaduz_prs_eco,die_aspect,1.4
+vaduz_prs_eco,excepted_endpoints,2279
+vaduz_prs_eco,exceptions,20
+vaduz_prs_eco,hold_slack_ns,0.010751
+vaduz_prs_eco,max_delays_ns,0.709
+vaduz_prs_eco,period_ns,0.709
+vaduz_prs_eco,power_mw,185.483
+vaduz_prs_eco,setup_slack_ns,0.013038
+vaduz_prs_eco,synth_cells,19350
+vaduz_prs_eco,timed_endpoints,27307
+vaduz_prs_eco,wire_length_um,230458

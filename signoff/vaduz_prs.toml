@@ -4,6 +4,7 @@ patience = 4
 
 [vars]
 layout = "vaduz_prs"
+partition_run = "prs_antenna"
 
 [files]
 synth = "build/$layout/synth.v"
@@ -39,10 +40,13 @@ name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
 lib = { slow = "build/macros/fakeram_256x64.lib", typical = "build/macros/fakeram_256x64.lib", fast = "build/macros/fakeram_256x64.lib" }
 
+# The partition's own run must pass on the same RTL as the top's, so the ECO'd
+# top reads the partition's run from the patched copy (partition_run).
 [[macro]]
 name = "prs_antenna"
 lef = "build/prs_antenna/abstract/prs_antenna.lef"
 gds = "build/prs_antenna/final.gds"
+report = "build/signoff/$partition_run/report.json"
 lib = { slow = "build/prs_antenna/abstract/prs_antenna_ss.lib", typical = "build/prs_antenna/abstract/prs_antenna_tt.lib", fast = "build/prs_antenna/abstract/prs_antenna_ff.lib" }
 
 # Ports that the locked limits leave out: clocks, resets and mode pins in

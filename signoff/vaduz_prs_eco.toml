@@ -1,7 +1,8 @@
 # Release 1.1: the top after the occasion stop ECO
 # The settings are the released top's. Run it from the patched copy of the
 # project (make signoff-eco), with -D layout=vaduz_prs_eco, so that [files]
-# name the patched RTL's netlist and the ECO's netlist and layout.
+# name the patched RTL's netlist and the ECO's netlist and layout, and with
+# -D partition_run=prs_antenna_eco, the partition's run in the patched copy.
 include = "signoff/vaduz_prs.toml"
 
 # The start is the released top's final DEF, which the layout tool writes with its

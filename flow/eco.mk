@@ -8,7 +8,7 @@ ECO_DELTA := $(ECO)/delta/synth.v
 ECO_REPAIR_HOOK := tools/eco_repair.tcl
 ECO_SCRIPTS := $(ECO_REPAIR_HOOK) flow/eco/occ_stop.tcl flow/top/setup.tcl scripts/eco/delta_cells.py scripts/eco/scan_chains.py
 
-.PHONY: eco eco-tree eco-synth eco-vaduz_prs gds-eco shift-eco shift-broken-eco capture-eco equiv-final-eco \
+.PHONY: eco eco-tree eco-synth eco-vaduz_prs gds-eco shift-eco capture-eco equiv-final-eco eco-picture \
   checks-eco signoff-eco handoff-eco
 
 # Copy the project and apply the patch
@@ -77,9 +77,6 @@ $(ECO)/final.def $(ECO)/final.v: $(ECO)/8_occ_stop.odb
 $(ECO)/final.gds: $(ECO)/final.def $(PART)/final.gds $(GDS_SCRIPTS)
 	$(call merge_gds,vaduz_prs,$<,$(GDS)/eco,$(CELL_LEFS) $(GDS_PARTITION_LEF),$(PART)/final.gds)
 	mv $(GDS)/eco/vaduz_prs.gds $@
-
-$(ECO)/8_occ_stop.png: $(ECO)/8_occ_stop.odb scripts/layout_picture.tcl scripts/shrink_picture.py
-	$(call draw_top,8_occ_stop)
 
 eco-vaduz_prs: $(ECO)/8_occ_stop.odb
 gds-eco: $(ECO)/final.gds
@@ -157,3 +154,11 @@ handoff-eco: $(ECO)/final.gds $(ECO)/final.v $(ECO)/8_occ_stop.odb
 	  --report prs_antenna $(SIGNOFF_RUNS)/prs_antenna/report.json \
 	  --report vaduz_prs $(SIGNOFF_ECO)/report.json --config signoff/vaduz_prs.toml --out $(HANDOFF)/ir
 	python3 scripts/handoff/manifest.py $(HANDOFF) --run "$(HANDOFF_RUN)"
+
+# Placement map of the ECO's cells for the run record
+# Start cells are grey, fill light grey, and of the new cells flops blue,
+# the clock gate green, logic red and buffers orange.
+ECO_MAP_LEFS = $(addprefix --lef ,$(PARTITION_LEF) $(CELL_LEFS))
+eco-picture: $(ECO)/final.def
+	$(GDS_PYTHON) scripts/eco/eco_map.py --start $(TOP)/7_eco.def --eco $(ECO)/final.def $(ECO_MAP_LEFS) \
+	  --out runs/vaduz_prs_eco_cells.png

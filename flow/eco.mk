@@ -118,8 +118,11 @@ capture-eco: $(ECO)/8_occ_stop.odb $(PARTITION_SCAN_NETLIST)
 	$(ECO_SHIFT) --out $(ECO)/capture_reg --netlist $(ECO)/final.v --capture clk_reg
 
 # Prove the ECO's netlist equal to the patched RTL
+# The netlist is named by its absolute path, because in the patched copy its
+# relative name is a target of that copy's flow, whose synthesis would then
+# start again from the patched RTL.
 equiv-final-eco: $(ECO_TREE)/.patched $(ECO)/final.v
-	$(MAKE) -C $(ECO_TREE) equiv-final-vaduz_prs EQUIV=build/equiv_eco EQUIV_FINAL_vaduz_prs=build/vaduz_prs_eco/final.v
+	$(MAKE) -C $(ECO_TREE) equiv-final-vaduz_prs EQUIV=build/equiv_eco EQUIV_FINAL_vaduz_prs=$(abspath $(ECO)/final.v)
 
 # Hand-off views of release 1.1
 # The partition's views are those of release 1.0.1, and the top's come from

@@ -96,7 +96,7 @@ signoff-eco: $(ECO_TREE)/.patched $(ECO)/synth.v $(ECO)/final.gds $(PART)/final.
 # Project checks on the ECO'd top
 # They run in the patched copy, so that the simulations take the patched
 # testbench, on the netlists and parasitics of the ECO's sign-off run.
-SIGNOFF_ECO := $(SIGNOFF_RUNS)/vaduz_prs_eco
+SIGNOFF_ECO = $(SIGNOFF_RUNS)/vaduz_prs_eco
 CHECKS_ECO := $(BUILD)/checks_eco
 ECO_CHECK_VARIABLES = CHECK_INPUTS=final CHECKS=build/checks_eco \
   CHECK_NETLIST_vaduz_prs=build/signoff/vaduz_prs_eco/layout/final.v \

@@ -1,5 +1,163 @@
+Releases
+========
+
+Release 1.1 is the current release. It is release 1.0.1 with one
+functional change, made as an ECO on the routed top. Release 1.0.1 stays
+buildable from the same commit, and make builds both.
+
+Release 1.1
+-----------
+
+Release 1.1 of Vaduz-PRS is commit e555dfd. It adds the register
+``OCC_STOP`` (0x001C), the sticky bit ``STATUS[4]`` (``stop_hit``) and ID
+revision 2 (0x50525302) to the top level ``vaduz_prs``, as given in
+``doc/interface.rst``. The four ``prs_antenna`` partitions, their layout and
+their views are release 1.0.1's.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+Release 1.0.1's RTL, scripts and databases are unchanged, and make still
+rebuilds them. The RTL, model, testbench and case changes are
+``eco/occ_stop.patch``, which make applies to a copy of the project
+(``build/eco_tree``); that copy is resynthesized as the reference for
+equivalence, and the ECO's sign-off, checks and simulations run in it. The
+ECO is the stage ``flow/eco/occ_stop.tcl`` on the top's routed database of
+1.0.1 (``build/vaduz_prs/7_eco.odb``). It adds the synthesized edit
+``eco/occ_stop_eco.v`` by query: 17 scan flops and their own clock gate on
+the ungated ``clk_core`` branch, and the logic that counts, clears ``run``
+and adds the new read terms. Start cells and nets are held dont_touch and
+firm, fill is removed only where a new cell goes and put back after
+routing, and routing is incremental. ``runs/e2_occ_stop_eco.rst`` records
+the stage and its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the released top
+     - Count (run e2)
+   * - Cells added
+     - 192: 17 scan flops, one clock gate (ICGx4), 124 logic cells of the
+       edit (three of them NAND gates that take the place of released
+       inverters on bits 4 to 6 of the read data) and 50 hold buffers
+   * - Start cells moved, removed or resized
+     - 0
+   * - Fill cells removed under new cells / put back
+     - 800 / 70
+   * - Nets rerouted (sign-off figure)
+     - 419: 192 new nets, 65 start nets that gained or lost a pin, and
+       nets that the router moved aside
+   * - Scan
+     - top segment 28 grows from 88 to 105 flops (chain of 1,306 flops,
+       the others 1,288 to 1,290)
+
+Verdicts
+~~~~~~~~
+
+From the runs in the workspace on the ECO's layout, in the patched copy
+(``runs/e2_occ_stop_eco.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``prs_antenna``
+     - e3p, whole run in the patched copy
+     - SIGNOFF PASS: 28 passed; not applicable: lock (no locked limits
+       beside the copy), frozen, antenna, rebuilt, levels, faults
+   * - ``vaduz_prs_eco``
+     - e3, whole run in the patched copy, reading e3p
+     - SIGNOFF OPEN: 29 passed (frozen, levels, goals and record among
+       them); open: ir; not applicable: lock, antenna, rebuilt, faults
+   * - ``vaduz_prs_eco``
+     - e2, whole run with ``--record``, reading release 1.0.1's partition
+       run
+     - SIGNOFF FAIL: 27 passed; failed: levels (the partition's run had
+       passed on release 1.0.1's RTL); open: ir; not applicable: lock,
+       antenna, rebuilt, faults, record (first record)
+
+The lock check reads as not applicable in the patched copy, because the
+locked limits stand beside the workspace, not beside the copy. The copy's
+``signoff/`` holds the same locked files, and the partition's run p30 on a
+clean clone beside the workspace ran and passed the lock check.
+
+The project's checks on the ECO'd top (``make checks-eco``, on e2's
+netlists and parasitics) all pass: flat timing (32 items), clock tree,
+SLVT share, gated flops, floorplan targets, flat IR, power ratios and the
+four-state reset check. The scan shift passes on all 32 chains and the
+capture of one edge of each clock passes (``make shift-eco capture-eco``).
+
+Targets against figures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The README's table gives every target with the figures of both releases
+and the runs that gave them. In short, for the ECO'd top (run e2): setup
++13.0 ps and hold +10.8 ps in every mode and corner (1.0.1: +13.0 and
++10.5 ps); flat +16.5 ps at SS and +9.1 ps at FF over both levels;
+insertion 497.6 ps and skew 78.4 ps; SLVT 8.8% of 272,266 cells; 99.6% of
+flops gated; idle 0.6% and partial load 17.2% of full load; static IR 1.61%
+and 2.36% at 1.25 times full load (flat); power 185.48 mW at the workload;
+230,458 um of wire (1.0.1: 228,280 um); 3,290 cycles a resource; coverage
+99.2% of lines and 96.9% of branches.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Item
+     - Figure
+     - Reason
+   * - ECO'd top ``ir`` (``signoff/pending``, tool item)
+     - 3.79% (VDD), 5.02% (VSS) at one node, limit 1.8%
+     - As in release 1.0.1: the command draws each partition's whole power
+       at one M1 node at the partition's centre, where the top has no M1.
+       The flat check ``ir_rule`` stands in and passes on the ECO'd top.
+   * - ``make signoff`` on a clean checkout
+     - not run whole
+     - A clean clone of the first release 1.1 commit built the layouts of
+       release 1.0.1 and the ECO from an empty build folder, equal to the
+       workspace's (``6_eco.def``, ``7_eco.def`` and the ECO's
+       ``final.def``), and signed off the partition under the release bars
+       (run p30, SIGNOFF PASS). It was stopped during the released top's
+       run, when run e2 showed that the ECO'd top's check of its levels
+       needs the partition's run in the patched copy. The sign-off runs of
+       release 1.1 (e2, e3p, e3) and its checks were made in the workspace
+       on the same layouts.
+   * - DRC windows of the ECO
+     - 2 of the 35 tiles that the ECO changed not reached
+     - The command checks a fifth of the die's windows a run. The ECO's
+       cells and rerouted nets lie on 35 of the top's 962 tiles
+       (``scripts/eco/changed_tiles.py``), and draws were made until
+       the landing of this release: 33 of them were reached, with no violation in any window. Tile (0, 5) at the die's west edge holds one rerouted net and tile (4, 4), over the partition ``u_ant3``, five; neither was drawn.
+   * - Mutants of the new logic
+     - one mutant of the command's draw lies there (caught)
+     - No further draw was aimed at the changed units.
+   * - Fault coverage, hand-off views in a chip flow, second mutant draw
+     - as for release 1.0.1
+     - See the open items of release 1.0.1 below.
+
+Rebuilding
+~~~~~~~~~~
+
+From a checkout that stands beside the workspace holding the locked limits:
+
+.. code-block:: sh
+
+   git checkout e555dfd
+   make signoff      # 1.0.1's layouts, the ECO, sign-off of the partition and both tops, checks, scan, hand-off
+   make release      # the released top's run with the release bars
+
+The hand-off views of release 1.1 are built in ``build/handoff_1.1`` (the
+top's from the ECO's database, the partition's those of 1.0.1), and those
+of 1.0.1 in ``build/handoff``.
+
 Release 1.0.1
-=============
+-------------
 
 Release 1.0.1 of Vaduz-PRS is commit fae3691: the top level ``vaduz_prs``
 with four copies of the hardened partition ``prs_antenna``, on ASAP7 at
@@ -9,7 +167,7 @@ after fae3691 change only the README, these pages and the run records under
 ``runs/``.
 
 Changes from 1.0
-----------------
+~~~~~~~~~~~~~~~~
 
 * The locked aspect goal ``die_aspect`` now names the figures that the
   sign-off command measures (``die_width_um / die_height_um``). Its pending
@@ -31,7 +189,7 @@ No figure moved from 1.0: the layouts are equal to 1.0's (the same
 every figure of the sign-off runs and the project's checks equals 1.0's.
 
 Contents
---------
+~~~~~~~~
 
 The release is the repository at that commit. Every view is built from it
 by make; none is kept in the repository.
@@ -59,7 +217,7 @@ by make; none is kept in the repository.
        what each is and what it rests on
 
 Verdicts
---------
+~~~~~~~~
 
 From ``make signoff`` on a clean checkout of fae3691 beside the project's
 workspace, with ``build/`` empty, and ``make release`` after it
@@ -90,7 +248,7 @@ clean checkout stood beside the workspace that holds the locked limits (in
 1.0 it stood outside and read as not applicable).
 
 Targets against figures
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The README's table gives every target with its figure and the run that gave
 it. In short: 3,290 cycles a resource (at most 3,888); 272,074 cells; die
@@ -102,7 +260,7 @@ gated; idle 0.6% and partial load 17.2% of full load; static IR 1.61% and
 2.36% at 1.25 times full load (flat); coverage at least 94.3% of branches.
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +304,7 @@ Open items
        flow has read them.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 On a machine with the tools of ``tools/README.rst``, the ASAP7 platform
 under ``$FLOW_HOME`` and the sign-off command, from a checkout that stands

@@ -235,6 +235,69 @@ simulation never has.
      - Equivalent. The extra clear only writes 0 over a half that is
        already 0.
 
+Release 1.1
+-----------
+
+``eco/occ_stop.patch`` adds the occasion stop to the RTL, the reference
+model, the testbench and the cases, and make applies it to a copy of the
+project. The model's register class writes the expected reads of the new
+``stop`` case (``tests/cases/stop/reads.hex`` in the copy). The sequence
+runs inside ``+test=regs +seed=5``, because the bench already has its
+twelve runs, and ``+test=stop`` runs it alone. Every register read is
+compared with the model. The sequence:
+
+* reads ``ID`` (0x50525302), ``OCC_STOP`` and ``STATUS`` after reset;
+* arms ``OCC_STOP`` at 1 after more than ten idle cycles, with the root
+  gate closed, and expects the count to expire after one walk (E1);
+* runs a count of 3 over muted occasions and a walk with no runnable
+  resource (the ``stop`` case);
+* disarms a count of 2 after one walk, walks on, and arms it again;
+* writes ``OCC_STOP`` in the walk-end cycle and one cycle before it;
+* writes ``CTRL`` in the expiry cycle and one cycle after it, with
+  ``stop_hit`` set and then cleared by an ``OCC_STOP`` write (E2);
+* reads ``STATUS``, ``OCC_STOP`` and ``CTRL`` in the expiry cycle;
+* resets the core alone, and then the register port alone, in mid-count;
+* clears ``run`` before the count expires, and starts again.
+
+An access is placed on the walk-end cycle from the ports: the grids wait at
+the outputs and are let go a chosen number of cycles after a ``clk_reg``
+edge of fixed phase, and a search with ``CTRL`` reads finds the offset at
+which the expiry meets the access.
+
+The sign-off command's run of the ECO'd top in the patched copy (run e2)
+gives these results on the patched RTL, the patched RTL's synthesized
+netlist and the ECO's final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result (run e2)
+   * - bench, twelve runs on the RTL
+     - pass
+   * - gatesim, the twelve runs on the synthesized and the ECO's netlist,
+       from three random starts and all ones
+     - 24 of 24 pass
+   * - coverage of all runs
+     - 99.2% of lines and 96.9% of branches; no line or branch of the new
+       logic in ``reg_port`` and ``occasion_sched`` is left uncovered (the
+       only uncovered point of ``reg_port`` is the handshake's ``default``
+       arm, as in 1.0.1)
+   * - mutants, the command's draw
+     - 29 of 30 (96.7%) and 18 of 20 in control logic (90%); one mutant of
+       the draw lies in the new logic (``stop_count[8]`` inverted) and
+       ``test=regs`` catches it; the survivors are the release's three
+       below
+   * - equiv, the ECO's netlist against the patched RTL's synthesized
+       netlist
+     - equal
+   * - rtl, the ECO's netlist against the patched RTL
+     - equal
+
+The command's draw is the only mutant run of the new logic that counts
+here. Its single mutant there is not a measure of how well the sequence
+tests the change.
+
 Project checks
 --------------
 

@@ -67,3 +67,8 @@ t28,vaduz_prs,sign-off (whole; open: ir tool item),13.0,0.0,10.5,0,0,3278,19149 
 t29,vaduz_prs,sign-off (whole; release bars: fails on the ir tool item),13.0,0.0,10.5,0,0,3278,19149 synthesized,fae3691,t28_release.rst
 p29,prs_antenna,sign-off drc only (25 further window draws; 180 of 192 tiles; the last 11 reached none),,,,,0,,,fae3691 (layout of p28),t30_drc_windows.rst
 t30,vaduz_prs,sign-off drc only (25 further window draws; 942 of 962 tiles; still up to 2 new a draw when stopped),,,,,0,,,fae3691 (layout of t28),t30_drc_windows.rst
+e1,vaduz_prs_eco,sign-off (whole; ECO layout of the third stage version; stopped before rtl; slack found no miss where the stage read -9.4 ps),,,,0,0,,,none (a stage version before 71996d6),e2_occ_stop_eco.rst
+e2,vaduz_prs_eco,sign-off (whole with --record; failed: levels; open: ir tool item),13.0,0.0,10.8,0,0,3300,19350 synthesized (patched RTL),71996d6,e2_occ_stop_eco.rst
+p30,prs_antenna,sign-off (whole with release bars; clean clone of 1f80a68; make signoff stopped later in the released top's run),9.2,0.0,9.1,0,0,8931,55537 synthesized,1f80a68,e2_occ_stop_eco.rst
+e3p,prs_antenna,sign-off (whole in the patched copy; the partition's run that the ECO'd top reads),9.2,0.0,9.1,0,0,8931,55537 synthesized,929dbbc (layout of p28),e2_occ_stop_eco.rst
+e3,vaduz_prs_eco,sign-off (whole in the patched copy; open: ir tool item; frozen and goals pass),13.0,0.0,10.8,0,0,3300,19350 synthesized (patched RTL),929dbbc (layout of e2),e2_occ_stop_eco.rst

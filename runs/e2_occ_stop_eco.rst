@@ -227,9 +227,9 @@ Failed or not checked
 * The ``ir`` item stays open, as for release 1.0.1: a fault of the command
   (``signoff/pending``). The flat check stands in and passes.
 * DRC: tiles (0, 5) and (4, 4), which hold one and five rerouted nets and no new cell, were not reached by the draws made (see above); every window drawn passed.
-* The issue's ``except`` entry for fill was left out: the command leaves
-  fill out of its placement comparison, and an ``except`` that matches no
-  change fails.
+* The frozen table lists no fill under ``except``, although fill was
+  removed and put back: the command leaves fill out of its placement
+  comparison, and an ``except`` entry that matches no change fails.
 * The command's mutant draw holds one mutant in the new logic (caught).
   No further draw was aimed at the changed units.
 * ``make signoff`` has not run whole on a clean checkout of release 1.1.

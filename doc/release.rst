@@ -136,7 +136,10 @@ Open items
        the landing of this release: 33 of them were reached, with no violation in any window. Tile (0, 5) at the die's west edge holds one rerouted net and tile (4, 4), over the partition ``u_ant3``, five; neither was drawn.
    * - Mutants of the new logic
      - one mutant of the command's draw lies there (caught)
-     - No further draw was aimed at the changed units.
+     - The command draws over the whole design and cannot be aimed at the
+       changed units. A further draw (``--seed 3``, run m3) placed none
+       there and caught 25 of 30 (83%, bar 85%); its survivors lie in
+       release logic (``doc/verification.rst``).
    * - Fault coverage, hand-off views in a chip flow, second mutant draw
      - as for release 1.0.1
      - See the open items of release 1.0.1 below.

@@ -294,9 +294,17 @@ netlist and the ECO's final netlist:
    * - rtl, the ECO's netlist against the patched RTL
      - equal
 
-The command's draw is the only mutant run of the new logic that counts
-here. Its single mutant there is not a measure of how well the sequence
-tests the change.
+The command's draw holds a single mutant of the new logic, which is not a
+measure of how well the sequence tests the change. A further draw on the
+patched sources (``--seed 3``, run m3) placed no mutant in the new logic
+and caught 25 of 30 (83%, under the 85% bar), with the control draw
+passing. Its five survivors of the whole-design draw lie in release logic
+that the change does not touch: a bank's write gate reset
+(``rf_128x64.v:23``), a read clock gate's clock (``clk_gate.v:10``), the
+ingress flush count (``ingress.v:343``, also a survivor of the second
+draw), the BIST controller's ``second`` (``mbist_ctrl.v:112``) and the
+reset bypass gate (``test_gate.v:9``). No test answers them yet, as for
+the nine survivors of the second draw.
 
 Project checks
 --------------

@@ -231,5 +231,10 @@ Failed or not checked
   removed and put back: the command leaves fill out of its placement
   comparison, and an ``except`` entry that matches no change fails.
 * The command's mutant draw holds one mutant in the new logic (caught).
-  No further draw was aimed at the changed units.
+  A further draw (``--seed 3``, run m3) placed none there and caught 25 of
+  30 (83%, under the 85% bar); its five survivors lie in release logic and
+  have no test yet.
+* DRC draws 1108, 1203 and 1301 to 1304 stopped when the disk filled up
+  with the window files of the draws, and are not counted; the disk was
+  cleared of older builds and the draws went on.
 * ``make signoff`` has not run whole on a clean checkout of release 1.1.

@@ -72,3 +72,4 @@ e2,vaduz_prs_eco,sign-off (whole with --record; failed: levels; open: ir tool it
 p30,prs_antenna,sign-off (whole with release bars; clean clone of 1f80a68; make signoff stopped later in the released top's run),9.2,0.0,9.1,0,0,8931,55537 synthesized,1f80a68,e2_occ_stop_eco.rst
 e3p,prs_antenna,sign-off (whole in the patched copy; the partition's run that the ECO'd top reads),9.2,0.0,9.1,0,0,8931,55537 synthesized,929dbbc (layout of p28),e2_occ_stop_eco.rst
 e3,vaduz_prs_eco,sign-off (whole in the patched copy; open: ir tool item; frozen and goals pass),13.0,0.0,10.8,0,0,3300,19350 synthesized (patched RTL),929dbbc (layout of e2),e2_occ_stop_eco.rst
+m3,vaduz_prs_eco,sign-off mutants only (--seed 3 on the patched sources; 25 of 30 caught, bar 85%; control passes; no mutant in the new logic),,,,,,,,e555dfd (layout of e2),e2_occ_stop_eco.rst

@@ -129,11 +129,13 @@ Open items
        release 1.1 (e2, e3p, e3) and its checks were made in the workspace
        on the same layouts.
    * - DRC windows of the ECO
-     - 2 of the 35 tiles that the ECO changed not reached
+     - 1 of the 35 tiles that the ECO changed not reached
      - The command checks a fifth of the die's windows a run. The ECO's
        cells and rerouted nets lie on 35 of the top's 962 tiles
-       (``scripts/eco/changed_tiles.py``), and draws were made until
-       the landing of this release: 33 of them were reached, with no violation in any window. Tile (0, 5) at the die's west edge holds one rerouted net and tile (4, 4), over the partition ``u_ant3``, five; neither was drawn.
+       (``scripts/eco/changed_tiles.py``). The whole run e3 and twelve
+       further draws (run e4) reached 34 of them, with no violation in any
+       window. Tile (0, 5), at the die's west edge, holds one rerouted net
+       and no new cell, and was not drawn before this release was landed.
    * - Mutants of the new logic
      - one mutant of the command's draw lies there (caught)
      - The command draws over the whole design and cannot be aimed at the

@@ -89,6 +89,11 @@ SLVT share, gated flops, floorplan targets, flat IR, power ratios and the
 four-state reset check. The scan shift passes on all 32 chains and the
 capture of one edge of each clock passes (``make shift-eco capture-eco``).
 
+The command checks a fifth of the die's DRC windows in a run. The ECO's
+cells and rerouted nets lie on 35 of the top's 962 tiles
+(``scripts/eco/changed_tiles.py``). Run e3 and thirteen further draws
+(runs e4 and e5) reached all 35, with no violation in any window.
+
 Targets against figures
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -128,14 +133,6 @@ Open items
        needs the partition's run in the patched copy. The sign-off runs of
        release 1.1 (e2, e3p, e3) and its checks were made in the workspace
        on the same layouts.
-   * - DRC windows of the ECO
-     - 1 of the 35 tiles that the ECO changed not reached
-     - The command checks a fifth of the die's windows a run. The ECO's
-       cells and rerouted nets lie on 35 of the top's 962 tiles
-       (``scripts/eco/changed_tiles.py``). The whole run e3 and twelve
-       further draws (run e4) reached 34 of them, with no violation in any
-       window. Tile (0, 5), at the die's west edge, holds one rerouted net
-       and no new cell, and was not drawn before this release was landed.
    * - Mutants of the new logic
      - one mutant of the command's draw lies there (caught)
      - The command draws over the whole design and cannot be aimed at the

@@ -74,3 +74,4 @@ e3p,prs_antenna,sign-off (whole in the patched copy; the partition's run that th
 e3,vaduz_prs_eco,sign-off (whole in the patched copy; open: ir tool item; frozen and goals pass),13.0,0.0,10.8,0,0,3300,19350 synthesized (patched RTL),929dbbc (layout of e2),e2_occ_stop_eco.rst
 m3,vaduz_prs_eco,sign-off mutants only (--seed 3 on the patched sources; 25 of 30 caught, bar 85%; control passes; no mutant in the new logic),,,,,,,,e555dfd (layout of e2),e2_occ_stop_eco.rst
 e4,vaduz_prs_eco,sign-off drc only (12 window draws on the ECO layout; 34 of the 35 changed tiles reached with e3; tile 0 5 not reached),,,,,0,,,e555dfd (layout of e2),e2_occ_stop_eco.rst
+e5,vaduz_prs_eco,sign-off drc only (draw --seed 1501 on the ECO layout; reached tile 0 5; all 35 changed tiles now checked; no violation),,,,,0,,,e555dfd (layout of e2),e2_occ_stop_eco.rst

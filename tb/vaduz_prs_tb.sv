@@ -1740,11 +1740,24 @@ module vaduz_prs_tb;
     end
   endtask
 
+  // March C- makes ten accesses to each of the 256 words of the single-port
+  // cfg_ram, one a cycle, so done cannot come sooner. The window runs from
+  // the raised start request to the acknowledge of the read that saw done.
+  task automatic check_bist_length(input longint started);
+    localparam int MARCH_CYCLES = 10 * 256;
+    longint cycles;
+    cycles = access_ack_cycle - started;
+    $display("[%0t] BIST_STATUS.done seen %0d cycles after the start was raised (at least %0d)", $time, cycles, MARCH_CYCLES);
+    if (cycles < MARCH_CYCLES)
+      fail($sformatf("memory BIST done within %0d cycles, but March C- over cfg_ram takes %0d", cycles, MARCH_CYCLES));
+  endtask
+
   task automatic test_bist();
     logic [31:0] status;
     logic [31:0] expected;
     int polls;
     bit ok;
+    longint started;
     for (int a = 0; a < ANTENNAS; a++) fault_banks[a] = '0;
     parse_fault("sram_fault_a");
     parse_fault("sram_fault_b");
@@ -1757,6 +1770,7 @@ module vaduz_prs_tb;
     // Start, and look at the port while it runs
     $display("[%0t] memory BIST started", $time);
     reg_write(ADDR_BIST_CTRL, 32'h1);
+    started = access_start_cycle;
     reg_expect(ADDR_BIST_STATUS, 32'h2, 32'h3, "BIST_STATUS while running");
     reg_expect(cfg_address(0, 0), 32'd0, 32'hFFFF_FFFF, "CFG read during BIST");
     reg_expect(rec_address(0, 0), 32'd0, 32'hFFFF_FFFF, "REC read during BIST");
@@ -1767,6 +1781,7 @@ module vaduz_prs_tb;
       polls++;
     end while (status[0] !== 1'b1 && polls < 3000);
     $display("[%0t] memory BIST done after %0d polls: BIST_STATUS %h", $time, polls, status);
+    check_bist_length(started);
 
     // Results
     expected = {24'd0, fault_rec, fault_cfg, fault_partitions, 2'b01};

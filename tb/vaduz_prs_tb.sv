@@ -1752,6 +1752,75 @@ module vaduz_prs_tb;
       fail($sformatf("memory BIST done within %0d cycles, but March C- over cfg_ram takes %0d", cycles, MARCH_CYCLES));
   endtask
 
+  // BIST started behind a grid that waits for estN_ready. The readout then
+  // clears bank words under the march, so the result is left open, but a
+  // core reset must still bring every BIST register back to 0.
+  task automatic test_bist_core_reset();
+    localparam int HELD = 1000000;
+    localparam int WAIT_LIMIT = 4000;
+    logic [31:0] status;
+    bit ok;
+    bit waiting;
+    int waited;
+    load_case("small", ok);
+    if (!ok) return;
+    $display("[%0t] memory BIST behind a held grid, then a core reset", $time);
+
+    // Run the small case with every estN_ready held at 0
+    plan_case_antennas();
+    traffic_begin(1);
+    for (int a = 0; a < ANTENNAS; a++) drop_left[a] = HELD;
+    apply_case_registers(case_ctrl);
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      waiting = 1'b0;
+      for (int a = 0; a < ANTENNAS; a++)
+        if (plan[a] != '0 && est_valid[a] !== 1'b1) waiting = 1'b1;
+    end while (waiting && waited < WAIT_LIMIT);
+    if (waiting) begin
+      fail("no grid offered with estN_ready held");
+      return;
+    end
+
+    // Clear run and start BIST while the grid waits
+    wait_core(20);
+    reg_write(ADDR_CTRL, case_ctrl & ~32'h1);
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+
+    // Take two or three beats once the march has written ones
+    wait_core(400);
+    for (int a = 0; a < ANTENNAS; a++) drop_left[a] = 0;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      waiting = 1'b0;
+      for (int a = 0; a < ANTENNAS; a++) begin
+        if (plan[a] == '0) continue;
+        if (out_index[a] >= 2) drop_left[a] = HELD;
+        else waiting = 1'b1;
+      end
+    end while (waiting && waited < WAIT_LIMIT);
+    for (int a = 0; a < ANTENNAS; a++) drop_left[a] = HELD;
+    if (waiting) fail("estimate beats not taken under BIST");
+    wait_core(500);
+    reg_read(ADDR_BIST_STATUS, status);
+    $display("[%0t] BIST_STATUS %h before the core reset", $time, status);
+
+    // Reset the core and check the BIST registers
+    core_reset_pulse(CORE_RESET_MIN);
+    for (int a = 0; a < ANTENNAS; a++) drop_left[a] = 0;
+    traffic_on = 1'b0;
+    bist_status_bits = 32'd0;
+    wait_sweep_ready();
+    reg_expect(ADDR_BIST_STATUS, 32'd0, 32'hFFFF_FFFF, "BIST_STATUS after a core reset");
+    for (int a = 0; a < ANTENNAS; a++)
+      reg_expect(ADDR_BIST_BANK + 16'(4 * a), 32'd0, 32'hFFFF_FFFF, $sformatf("BIST_BANK%0d after a core reset", a));
+    reg_expect(ADDR_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS after a core reset");
+  endtask
+
   task automatic test_bist();
     logic [31:0] status;
     logic [31:0] expected;
@@ -1810,6 +1879,7 @@ module vaduz_prs_tb;
     wait_traffic();
     wait_core(300);
     check_results(case_ctrl);
+    test_bist_core_reset();
   endtask
 
   // ------------------------------------------------------------------

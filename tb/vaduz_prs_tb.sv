@@ -1542,6 +1542,7 @@ module vaduz_prs_tb;
     reg_reset_pulse(REG_RESET_MIN);
     reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a register reset in scan test mode");
     reg_expect(ADDR_NUM_RES, 32'h12, 32'hFFFF_FFFF, "NUM_RES after a register reset in scan test mode");
+    reg_reset_with_request_held();
 
     // Leave scan test mode
     rst_core_n = 1'b0;
@@ -1555,6 +1556,43 @@ module vaduz_prs_tb;
     #(0.71);
     rst_reg_n = 1'b1;
     wait_sweep_ready();
+  endtask
+
+  task automatic reg_reset_with_request_held();
+    int waited;
+    $display("[%0t] register reset with the request held", $time);
+
+    // Read ID and keep the request up after the acknowledge
+    @(posedge clk_reg);
+    #(REG_DRIVE_NS);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID;
+    waited = 0;
+    do begin
+      reg_sample_point();
+      waited++;
+    end while (reg_ack !== 1'b1 && waited <= REG_TIMEOUT);
+    if (reg_ack !== 1'b1) fail("no acknowledge for the read of ID before the register reset");
+
+    // Reset the port under the held request
+    // The request falls only in the last reset cycle, so that nothing but the
+    // reset can drop reg_ack before then.
+    @(posedge clk_reg);
+    #(REG_DRIVE_NS);
+    rst_reg_n = 1'b0;
+    repeat (REG_RESET_MIN - 2) @(posedge clk_reg);
+    reg_sample_point();
+    if (reg_ack !== 1'b0) fail("reg_ack still 1 in cycle 7 of a register reset with the request held");
+    @(posedge clk_reg);
+    #(REG_DRIVE_NS);
+    reg_req = 1'b0;
+    @(posedge clk_reg);
+    #(REG_DRIVE_NS);
+    rst_reg_n = 1'b1;
+
+    // Access the port again
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a register reset with the request held");
   endtask
 
   task automatic test_antenna_switch();

@@ -203,6 +203,16 @@ module vaduz_prs_tb;
   int gap_percent = 0;
   int drop_percent = 0;
 
+  // Meeting points of the tone drivers
+  localparam int MAX_MEETS = 32;
+  int meet_count = 0;
+  int meet_next = 0;
+  longint meet_cycle = -1;
+  int meet_pass [MAX_MEETS];
+  int meet_line [MAX_MEETS][ANTENNAS];
+  int meet_beat [MAX_MEETS][ANTENNAS];
+  int meet_delay [MAX_MEETS][ANTENNAS];
+
   // Expected grids per antenna
   int pending_grid [ANTENNAS][QUEUE_DEPTH];
   int pending_serial [ANTENNAS][QUEUE_DEPTH];
@@ -764,6 +774,8 @@ module vaduz_prs_tb;
           end else if (!beat_loaded[a] && drive_pass[a] == 0 && drive_line[a] == pause_line[a] && drive_beat[a] == 0
                        && pause_left[a] > 0) begin
             pause_left[a]--;
+          end else if (!beat_loaded[a] && meet_holds(a)) begin
+            next_valid[a] = 1'b0;
           end else if (!beat_loaded[a] && gap_left[a] > 0) begin
             gap_left[a]--;
           end else if (!beat_loaded[a] && random_below(100) < gap_percent) begin
@@ -1267,6 +1279,93 @@ module vaduz_prs_tb;
     end
   endfunction
 
+  // An antenna listed in the next meeting stops before its beat. Once every
+  // listed antenna waits there, each one goes after its own delay.
+  function automatic bit at_meeting(input int antenna);
+    int k;
+    k = meet_next;
+    return meet_line[k][antenna] >= 0 && drive_mode[antenna] == MODE_STREAM && !beat_loaded[antenna]
+           && drive_pass[antenna] == meet_pass[k] && drive_line[antenna] == meet_line[k][antenna]
+           && drive_beat[antenna] == meet_beat[k][antenna];
+  endfunction
+
+  function automatic bit meet_holds(input int antenna);
+    int k;
+    int longest;
+    bit arrived;
+    if (meet_next >= meet_count) return 1'b0;
+    k = meet_next;
+
+    // Start the meeting
+    if (meet_cycle < 0) begin
+      arrived = 1'b1;
+      for (int a = 0; a < ANTENNAS; a++)
+        if (meet_line[k][a] >= 0 && !at_meeting(a)) arrived = 1'b0;
+      if (!arrived) return at_meeting(antenna);
+      meet_cycle = core_cycles;
+    end
+
+    // Close it when the last antenna goes
+    longest = 0;
+    for (int a = 0; a < ANTENNAS; a++)
+      if (meet_line[k][a] >= 0 && meet_delay[k][a] > longest) longest = meet_delay[k][a];
+    if (core_cycles >= meet_cycle + longest) begin
+      meet_next++;
+      meet_cycle = -1;
+      return 1'b0;
+    end
+    return at_meeting(antenna) && core_cycles < meet_cycle + meet_delay[k][antenna];
+  endfunction
+
+  function automatic void add_meeting(input int pass);
+    if (meet_count >= MAX_MEETS) begin
+      fail("too many meeting points");
+      return;
+    end
+    meet_pass[meet_count] = pass;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      meet_line[meet_count][a] = -1;
+      meet_beat[meet_count][a] = 0;
+      meet_delay[meet_count][a] = 0;
+    end
+    meet_count++;
+  endfunction
+
+  function automatic void meet_at(input int antenna, input int line, input int beat, input int delay);
+    meet_line[meet_count - 1][antenna] = line;
+    meet_beat[meet_count - 1][antenna] = beat;
+    meet_delay[meet_count - 1][antenna] = delay;
+  endfunction
+
+  function automatic void clear_meetings();
+    meet_count = 0;
+    meet_next = 0;
+    meet_cycle = -1;
+  endfunction
+
+  // Antenna 0 waits before every other symbol while antenna 3, a symbol
+  // ahead, waits before its final beat of the next one. Antenna 3 goes a
+  // little later at each meeting, so that the end of its symbol falls in
+  // every cycle around the scheduler's next descriptor.
+  function automatic void plan_descriptor_meets();
+    int first;
+    int slip;
+    clear_meetings();
+    if (!plan[0][0] || !plan[ANTENNAS - 1][0]) return;
+    slip = 0;
+    first = 0;
+    for (int line = 0; line + 2 < stim_count; line++) begin
+      if (stim_mem[line][25]) first = line;
+      if ((line - first) % 2 != 0 || line_resource[line + 2] != line_resource[line]) continue;
+      if (!stim_mem[line][26] || !stim_mem[line + 1][26]) continue;
+      add_meeting(0);
+      meet_at(0, line, 0, 0);
+      meet_at(ANTENNAS - 1, line + 1, line_beats[line + 1] - 1, line_beats[line] + slip % 6 - 2);
+      slip++;
+    end
+    $display("[%0t] %0d meetings of tone0 and tone%0d planned", $time, meet_count, ANTENNAS - 1);
+  endfunction
+
   // A record may only be written once its grid has left every enabled antenna.
   task automatic watch_records(input int base);
     logic [31:0] pointer;
@@ -1299,6 +1398,7 @@ module vaduz_prs_tb;
       plan_pauses(150);
       plan_output_holds(300);
     end
+    if (name == "combs") plan_descriptor_meets();
     apply_case_registers(case_ctrl);
     $display("[%0t] case %s running", $time, name);
     if (input_gaps > 0) begin

@@ -1745,6 +1745,12 @@ module vaduz_prs_tb;
     disabled_window[first] = 1'b0;
     hold_pass = -1;
 
+    // Hold back the antenna that joined, so the steps of the third occasion wait for its tones
+    clear_meetings();
+    add_meeting(2);
+    meet_at(last, 1, 0, 60);
+    $display("[%0t] tone%0d_valid held for 60 cycles before its second symbol of the third occasion", $time, last);
+
     wait_traffic();
     wait_core(300);
     check_results(case_ctrl);

@@ -1866,6 +1866,169 @@ module vaduz_prs_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Scale shift of a long resource, from the arithmetic of the specification
+
+  function automatic longint sat16(input longint value);
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return value;
+  endfunction
+
+  function automatic longint sine_entry(input int index);
+    return longint'($floor(32767.0 * $sin(3.141592653589793 / 2.0 * (real'(index) + 0.5) / 256.0) + 0.5));
+  endfunction
+
+  // Return {c(2n + 1), c(2n)}
+  function automatic logic [1:0] gold_pair(input logic [30:0] cinit, input int n);
+    logic [30:0] x1;
+    logic [30:0] x2;
+    x1 = 31'd1;
+    x2 = cinit;
+    for (int k = 0; k < 1600 + 2 * n; k++) begin
+      x1 = {x1[3] ^ x1[0], x1[30:1]};
+      x2 = {x2[3] ^ x2[2] ^ x2[1] ^ x2[0], x2[30:1]};
+    end
+    return {x1[1] ^ x2[1], x1[0] ^ x2[0]};
+  endfunction
+
+  // Return {Q, I} of one processed tone
+  function automatic logic [31:0] processed_tone(input longint tone_i, input longint tone_q, input logic [1:0] c,
+                                                 input logic [23:0] phase, input int shift);
+    longint d_i;
+    longint d_q;
+    longint cosine;
+    longint sine;
+    longint x_i;
+    longint x_q;
+    longint y_i;
+    longint y_q;
+    int i;
+
+    // Descramble
+    case (c)
+      2'b00: begin d_i = tone_i; d_q = tone_q; end
+      2'b01: begin d_i = tone_q; d_q = sat16(-tone_i); end
+      2'b11: begin d_i = sat16(-tone_i); d_q = sat16(-tone_q); end
+      default: begin d_i = sat16(-tone_q); d_q = tone_i; end
+    endcase
+
+    // Look up the phasor
+    i = int'(phase[21:14]);
+    case (phase[23:22])
+      2'd0: begin cosine = sine_entry(255 - i); sine = sine_entry(i); end
+      2'd1: begin cosine = -sine_entry(i); sine = sine_entry(255 - i); end
+      2'd2: begin cosine = -sine_entry(255 - i); sine = -sine_entry(i); end
+      default: begin cosine = sine_entry(i); sine = -sine_entry(255 - i); end
+    endcase
+
+    // Rotate and scale
+    x_i = d_i * cosine - d_q * sine;
+    x_q = d_i * sine + d_q * cosine;
+    y_i = sat16((x_i + (longint'(1) <<< (14 + shift))) >>> (15 + shift));
+    y_q = sat16((x_q + (longint'(1) <<< (14 + shift))) >>> (15 + shift));
+    return {16'(y_q), 16'(y_i)};
+  endfunction
+
+  // One resource of comb 2 and 1 PRB with 129 hits per subcarrier, which
+  // needs a scale shift of 9. Every symbol is zero except one at full
+  // scale, so the grid holds that symbol's processed tones alone.
+  task automatic test_scale_shift();
+    localparam int SYMBOLS = 5;
+    localparam int REPETITIONS = 43;
+    localparam int LOUD_REPETITION = 42;
+    localparam int LOUD_SYMBOL = 3;
+    localparam int RE_OFFSET = 1;
+    localparam int M0 = 700;
+    localparam logic [30:0] CINIT = 31'h2F0C_A11B;
+    localparam logic [23:0] THETA0 = 24'h3A5C21;
+    localparam logic [23:0] ALPHA = 24'h0107B3;
+    localparam logic [23:0] BETA = 24'h2468AC;
+    logic [31:0] words [6];
+    logic [255:0] grid [2];
+    logic [30:0] symbol_cinit;
+    int hits;
+    int shift;
+    int offset;
+    int loud;
+    $display("[%0t] scale shift of a resource with %0d symbols in %0d repetitions", $time, SYMBOLS, REPETITIONS);
+    core_reset_pulse(24);
+    wait_sweep_ready();
+
+    // Write the table entry and the stimulus
+    words[0] = 32'(1 | (RE_OFFSET << 3) | (1 << 8) | (SYMBOLS << 16) | (REPETITIONS << 20));
+    words[1] = {1'b0, CINIT};
+    words[2] = 32'(M0 << 16);
+    words[3] = {8'd0, THETA0};
+    words[4] = {8'd0, ALPHA};
+    words[5] = {8'd0, BETA};
+    for (int i = 0; i < 128; i++)
+      for (int w = 0; w < 8; w++) table_word[i][w] = 32'd0;
+    for (int w = 0; w < 6; w++) begin
+      table_word[0][w] = words[w];
+      regs_mem[w] = {cfg_address(0, w), words[w]};
+    end
+    case_num_res = 32'd1;
+    case_ctrl = 32'h0000_00F1;
+    regs_mem[6] = {ADDR_NUM_RES, case_num_res};
+    regs_mem[7] = {ADDR_CTRL, case_ctrl};
+    regs_count = 8;
+    loud = LOUD_REPETITION * SYMBOLS + LOUD_SYMBOL;
+    stim_count = SYMBOLS * REPETITIONS;
+    for (int line = 0; line < stim_count; line++) begin
+      stim_mem[line] = {line == loud ? 4'd1 : 4'd2, line == 0, 1'b1, line == 0, 9'd0, 16'd2};
+      line_beats[line] = 2;
+      line_offset[line] = 2 * line;
+      line_resource[line] = 0;
+    end
+    resource_count = 1;
+    resource_last_line[0] = stim_count - 1;
+    tone_seed = 32'h6A09_E667;
+    sequence_count = 0;
+    for (int occasion = 0; occasion < MAX_SERIALS; occasion++) begin
+      sequence_resource[occasion] = 0;
+      sequence_occasion[occasion] = occasion;
+      sequence_count++;
+    end
+    rec_mem[0] = 64'd0;
+    rec_count = 1;
+
+    // Compute the grid
+    hits = REPETITIONS * ((SYMBOLS + 1) / 2);
+    shift = 15;
+    for (int n = 15; n >= 1; n--) if (hits <= (1 << (n - 1))) shift = n;
+    offset = (RE_OFFSET + LOUD_SYMBOL % 2) % 2;
+    symbol_cinit = CINIT + 31'(SYMBOLS * LOUD_REPETITION + LOUD_SYMBOL);
+    grid[0] = '0;
+    grid[1] = '0;
+    for (int m = 0; m < 6; m++) begin
+      int subcarrier;
+      logic [23:0] phase;
+      subcarrier = 2 * m + offset;
+      phase = THETA0 + 24'(subcarrier) * ALPHA + 24'(LOUD_REPETITION) * BETA;
+      grid[subcarrier / 8][32 * (subcarrier % 8) +: 32] =
+          processed_tone(32767, -32767, gold_pair(symbol_cinit, M0 + m), phase, shift);
+    end
+    $display("[%0t] %0d hits per subcarrier, scale shift %0d, grid %h %h", $time, hits, shift, grid[1], grid[0]);
+    for (int a = 0; a < ANTENNAS; a++) begin
+      est_mem[a][0] = {4'd0, grid[0]};
+      est_mem[a][1] = {4'd1, grid[1]};
+      est_count[a] = 2;
+      grid_count[a] = 1;
+      grid_start[a][0] = 0;
+      grid_length[a][0] = 2;
+    end
+
+    // Run it
+    plan_case_antennas();
+    traffic_begin(1);
+    apply_case_registers(case_ctrl);
+    wait_traffic();
+    wait_core(300);
+    check_results(case_ctrl);
+    report_resource_cycles(1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
   // Memory BIST
 
   task automatic parse_fault(input string name);
@@ -2064,6 +2227,7 @@ module vaduz_prs_tb;
       run_case(case_names[i], case_names[i] == "stalls" ? 30 : 0, case_names[i] == "stalls" ? 30 : 0,
                case_names[i] == "workload");
     end
+    if (test_selected("saturation")) test_scale_shift();
     if (!selected) fail({"no known test in +test=", test_list});
   endtask
 

@@ -1745,7 +1745,7 @@ module vaduz_prs_tb;
     disabled_window[first] = 1'b0;
     hold_pass = -1;
 
-    // Hold back the antenna that joined, so the steps of the third occasion wait for its tones
+    // Hold back the antenna that joined, so that the steps of the third occasion wait for its tones.
     clear_meetings();
     add_meeting(2);
     meet_at(last, 1, 0, 60);

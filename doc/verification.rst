@@ -68,7 +68,9 @@ in the two-state and in the four-state simulator.
        record.
    * - ``+test=combs``
      - Every comb, 1 to 13 PRBs, comb-tone counts that leave a partial step,
-       nonzero ``re_offset`` and ``m0``.
+       nonzero ``re_offset`` and ``m0``. At 21 points ``tone0`` and
+       ``tone3`` are held so that a symbol end on antenna 3 falls in each
+       cycle around the one in which the next descriptor is sent.
    * - ``+test=stalls +seed=7``
      - Random gaps in ``toneN_valid`` and drops of ``estN_ready``. Each
        antenna's input is also held alone for 150 cycles, and antennas 3
@@ -79,7 +81,9 @@ in the two-state and in the four-state simulator.
        and in ``ERR``.
    * - ``+test=muted,saturation``
      - Muting patterns, a disabled entry and an empty occasion, then
-       full-scale tones where the sums come nearest the clamp.
+       full-scale tones where the sums come nearest the clamp, and a
+       resource of 129 hits a subcarrier (scale shift 9) whose grid the
+       testbench computes from the arithmetic of the interface page.
    * - ``+test=resets +seed=3``
      - Each reset alone and both together at their minimum lengths, from a
        random state and in mid-resource, with an access in the first cycle
@@ -87,11 +91,16 @@ in the two-state and in the four-state simulator.
    * - ``+test=regs +seed=5``
      - Every register, unmapped addresses, ``CFG`` writes during a walk of
        disabled entries, resets in every cycle of a transfer, ``ant_en``
-       changed between resources, and register access and each reset
-       alone in scan test mode with ``scan_en`` at 0.
+       changed between resources, with ``tone3`` held late after antenna 3
+       sat out an occasion, and register access and each reset alone in
+       scan test mode with ``scan_en`` at 0, one register reset with the
+       read's request still held.
    * - ``+test=bist``
      - March C- on a clean design, ``CFG`` and ``REC`` access during BIST,
-       and traffic after BIST.
+       and traffic after BIST. BIST is then started behind grids that wait
+       for ``estN_ready``, and a core reset must return every BIST register
+       to 0. In all three BIST runs, ``done`` must not come sooner than the
+       2,560 cycles that March C- needs over the single-port ``cfg_ram``.
    * - ``+test=bist +sram_fault_a=u_ant1.*g_bank[4] +sram_fault_b=u_cfg_ram
        +sram_fault_c=u_ant3``
      - Faults in bank 4 of ``u_ant1``, in every bank of ``u_ant3`` and in
@@ -235,6 +244,160 @@ simulation never has.
      - Equivalent. The extra clear only writes 0 over a half that is
        already 0.
 
+Survivors of further draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two further draws at the top on the release sources (``--seed 2``, run m4,
+and ``--seed 3``, run m5) left 18 survivors between them, 14 of all modules
+and 4 of control logic. Six of them are now caught by checks added to the
+runs, which test what the interface page states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Mutant
+     - Location
+     - Caught by
+   * - ``fail`` of a bank not cleared by a core reset (draw 2, 16)
+     - ``u_ant0.u_mbist_cmp``, ``mbist_cmp.v:73``
+     - ``+test=bist``. BIST runs behind a held grid, and after a core
+       reset ``BIST_STATUS`` reads ``0x4`` instead of 0.
+   * - ``second`` stuck at 1, so the march skips its second access at
+       each address (draw 3, 15)
+     - ``u_mbist``, ``mbist_ctrl.v:112``
+     - All three BIST runs: ``done`` comes after 1,741 cycles, under the
+       2,560 that March C- needs over ``cfg_ram``.
+   * - the register reset's scan bypass input stuck at 1, so the register
+       domain never sees ``rst_reg_n`` in scan test mode (draw 3, 24)
+     - ``u_rst_reg.u_bypass``, ``test_gate.v:9``
+     - ``+test=regs``. A register reset with the read's request held
+       leaves ``reg_ack`` at 1 in its seventh cycle.
+   * - ``~sym_done_q[g]`` stuck at 1 in the descriptor count (draw 2, 93)
+     - ``u_sched``, ``occasion_sched.v:601``
+     - ``+test=combs``. A symbol end on antenna 3 in the cycle of a
+       descriptor leaves the count one high, and the run stops with "no
+       beat moved for 20000 cycles".
+   * - ``antenna_active[3]`` stuck at 1 in the credit count (draw 3, 91)
+     - ``u_sched``, ``occasion_sched.v:596``
+     - ``+test=regs``. Antenna 3 sits out an occasion and is held late in
+       a later one, and the run stops with "no beat moved for 20000
+       cycles".
+   * - the comparison of the hit count in the scale shift inverted
+       (draw 2, 98)
+     - ``u_sched``, ``occasion_sched.v:275``
+     - ``+test=muted,saturation``. The resource of 129 hits comes out at
+       half scale.
+
+The other twelve change no output that the interface defines under any
+legal input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Mutant
+     - Location
+     - Why it survives
+   * - ``bist_data`` inverted (draw 2, 9)
+     - ``u_ant1``, ``prs_antenna.v:137``
+     - The bank march writes and expects the same complemented data, so
+       each compare gives the same result, and a stuck bit is still found
+       one element later. The sweep writes zeros before ``done``. Only
+       the cycle in which a fail bit first rises differs, and the
+       interface gives no march rate and no meaning to ``BIST_BANKN``
+       before ``done``.
+   * - the flush condition ``total != LANES4`` with a constant bit
+       inverted (draw 2, 13) or ``total[1]`` stuck at 0 (draw 3, 9)
+     - ``u_ant2`` and ``u_ant3``, ``ingress.v:343``
+     - The framer always spends a cycle without a beat after a symbol's
+       final beat, so a false flush emits nothing. At most it holds the
+       first beat of the next symbol one cycle, which is a legal stall.
+       Beats, records and the workload's cycle count are unchanged.
+   * - the positive clamp value ``0x7fff`` read as ``0x7ffe`` (draw 2, 27)
+     - ``u_ant1`` bank 11, ``bank.v:149``
+     - With every field in range no sum reaches the clamp (the largest
+       partial sum over up to 378 hits is 23,296), and the interface
+       leaves the grid undefined when a field is out of range.
+   * - ``rem`` of lane 2 loaded on idle cycles as well (draw 3, 90)
+     - ``u_ant2.u_step_addr``, ``step_addr.v:114``
+     - With six lanes, ``rem`` only drives a carry at 12 or more, which it
+       never reaches once loaded. It has no reset. From the all-ones start
+       of the sign-off simulation the mutant loads 3 in the first core
+       reset. In the four-state simulator ``rem`` starts unknown, and the
+       workload, small and stalls runs then give unknown ``est2_data``
+       with the mutant, but the sign-off runs are two-state.
+   * - ``~rst_n`` dropped from the write clock gate's enable (draw 2, 15)
+       or from the read clock gate's (draw 3, 2)
+     - ``u_ant3`` bank 6, ``rf_128x64.v:30`` and ``:23``
+     - As for bank 7 of ``u_ant0`` above: the gate opens on more edges
+       with ``wen`` (or ``ren``) at 0, and the SRAM ignores those edges.
+   * - the clock of the write gate of bank 9 inverted (draw 3, 5)
+     - ``u_ant0``, ``clk_gate.v:10``
+     - Every write lands half a cycle sooner with the same inputs, because
+       each input of the write port comes from a register of the rising
+       edge. Only a read of the same word on the same edge could see it,
+       and the bank schedule never makes one.
+   * - ``st_rd_done`` loses its reset (draw 3, 92)
+     - ``u_ant0``, ``prs_antenna.v:469``
+     - The extra pulse leaves the partition at its first reset edge and
+       reaches the top while the scheduler is still in reset.
+   * - the lane clock gate always open (draw 3, 103)
+     - ``u_ant2`` lane 5, ``lane.v:45``
+     - The lane's data registers load while it is idle, but its valid bits
+       do not change, and an idle lane presents bank 15, which the
+       crossbar never selects.
+   * - ``meta_n`` of the register reset synchronizer stuck at 1 (draw 2,
+       22)
+     - ``u_rst_reg``, ``reset_sync.v:16``
+     - The register domain leaves reset after three ``clk_reg`` edges
+       instead of four, so the first acknowledge comes one cycle sooner.
+       The interface sets no such latency, so the testbench cannot hold
+       the synchronizer's depth. The sign-off's crossing check reads the
+       synchronizer's structure in the RTL.
+   * - ``job_busy & job_base`` stuck at 1, so ``lane_init[0]`` loads on
+       every edge (draw 2, 90)
+     - ``u_phase``, ``phase_gen.v:103``
+     - The value is read only at job count 5 and at ``sym_load``. Between
+       the load at count 4 and that read, ``theta0``, ``rep_beta`` and
+       ``offset_product`` cannot change, because the scheduler starts no
+       symbol set-up while a job or a full shadow is pending.
+
+Output traces of every port in every cycle after reset, ``estN_data`` and
+``reg_rdata`` outside their valid cycles included, were compared between
+the design and mutants 2, 5, 15, 92 and 103 of these draws over the twelve
+runs and further seeds of the resets and stalls runs, and were equal. These
+comparisons and a k-induction proof of the phase generator's case were
+made outside the repository and are not kept.
+
+With the added checks, the same draws were made again on the same sources
+(``signoff run signoff/vaduz_prs.toml --only mutants --seed N``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (runs m4, m5)
+     - After (runs m6, m7)
+   * - ``--seed 2``, all modules
+     - 24 of 30 (80%)
+     - 25 of 30 (83%), under the 85% bar
+   * - ``--seed 2``, control logic
+     - 17 of 20
+     - 19 of 20
+   * - ``--seed 3``, all modules
+     - 25 of 30 (83%)
+     - 27 of 30 (90%)
+   * - ``--seed 3``, control logic
+     - 16 of 20
+     - 17 of 20
+
+The five survivors that keep the second draw under its bar are the ones
+argued above (draw 2, 9, 13, 15, 22 and 27). The command could not prove
+them equivalent on a design of this size, and the testbench cannot see
+them, so that draw stays under its bar. The sign-off runs' own draw is
+unchanged: 29 of 30 and 18 of 20 at the top (run f1).
+
 Release 1.1
 -----------
 
@@ -266,45 +429,51 @@ which the expiry meets the access.
 
 The sign-off command's run of the ECO'd top in the patched copy (run e2)
 gives these results on the patched RTL, the patched RTL's synthesized
-netlist and the ECO's final netlist:
+netlist and the ECO's final netlist. Run f2 repeats the function checks
+with the checks added for the further mutant draws, on the same netlists.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result (run e2)
+     - With the added checks (run f2)
    * - bench, twelve runs on the RTL
+     - pass
      - pass
    * - gatesim, the twelve runs on the synthesized and the ECO's netlist,
        from three random starts and all ones
+     - 24 of 24 pass
      - 24 of 24 pass
    * - coverage of all runs
      - 99.2% of lines and 96.9% of branches; no line or branch of the new
        logic in ``reg_port`` and ``occasion_sched`` is left uncovered (the
        only uncovered point of ``reg_port`` is the handshake's ``default``
        arm, as in 1.0.1)
+     - 99.2% of lines and 97.1% of branches
    * - mutants, the command's draw
      - 29 of 30 (96.7%) and 18 of 20 in control logic (90%); one mutant of
        the draw lies in the new logic (``stop_count[8]`` inverted) and
        ``test=regs`` catches it; the survivors are the release's three
        below
+     - the same
    * - equiv, the ECO's netlist against the patched RTL's synthesized
        netlist
      - equal
+     - not repeated (no netlist changed)
    * - rtl, the ECO's netlist against the patched RTL
      - equal
+     - not repeated (no netlist changed)
 
 The command's draw holds a single mutant of the new logic, which is not a
 measure of how well the sequence tests the change. A further draw on the
 patched sources (``--seed 3``, run m3) placed no mutant in the new logic
 and caught 25 of 30 (83%, under the 85% bar), with the control draw
-passing. Its five survivors of the whole-design draw lie in release logic
-that the change does not touch: a bank's write gate reset
-(``rf_128x64.v:23``), a read clock gate's clock (``clk_gate.v:10``), the
-ingress flush count (``ingress.v:343``, also a survivor of the second
-draw), the BIST controller's ``second`` (``mbist_ctrl.v:112``) and the
-reset bypass gate (``test_gate.v:9``). No test answers them yet, as for
-the nine survivors of the second draw.
+passing. Its five survivors lie in release logic that the change does not
+touch, and are the survivors of the same draw on the release sources
+(run m5, ``Survivors of further draws`` above).
+With the added checks the same draw on the patched sources (run m8) passes
+its bars: 27 of 30 (90%) and 17 of 20 in control logic.
 
 Project checks
 --------------
@@ -402,15 +571,11 @@ What is not covered
   estimates.
 * The symbol buffer and the estimator, which the testbench stands in for.
 * Mutants beyond the sign-off draw. The sign-off runs draw their mutants
-  with the default seed, and the bench catches enough of them. A second
-  draw of the top (``--seed 2``) on the release sources caught 24 of 30
-  mutants over all modules (80%, under the 85% that a sign-off draw
-  needs) and 17 of 20 in control logic. Its nine survivors lie in the
-  partition's BIST data input, the ingress flush count, a register
-  file's write gate and a bank's reset, the BIST comparator's reset, the
-  register-clock reset synchronizer, a bank's saturation value, the phase
-  generator's lane start and two terms of the scheduler. The bench has
-  no test for them yet.
+  with the default seed, and the bench catches enough of them. Of two
+  further draws at the top, ``--seed 3`` now passes its bars (27 of 30)
+  and ``--seed 2`` stays under them (25 of 30, 83%) on five survivors
+  that no legal input shows (``Survivors of further draws``). The proof
+  and trace comparisons behind those arguments were not kept.
 * DRC of the whole die. Each sign-off run checks a fifth of the 10 um
   windows, and further draws on the release layouts (runs p29 and t30,
   ``runs/t30_drc_windows.rst``) reached 180 of the partition's 192 windows

@@ -75,3 +75,11 @@ e3,vaduz_prs_eco,sign-off (whole in the patched copy; open: ir tool item; frozen
 m3,vaduz_prs_eco,sign-off mutants only (--seed 3 on the patched sources; 25 of 30 caught, bar 85%; control passes; no mutant in the new logic),,,,,,,,e555dfd (layout of e2),e2_occ_stop_eco.rst
 e4,vaduz_prs_eco,sign-off drc only (12 window draws on the ECO layout; 34 of the 35 changed tiles reached with e3; tile 0 5 not reached),,,,,0,,,e555dfd (layout of e2),e2_occ_stop_eco.rst
 e5,vaduz_prs_eco,sign-off drc only (draw --seed 1501 on the ECO layout; reached tile 0 5; all 35 changed tiles now checked; no violation),,,,,0,,,e555dfd (layout of e2),e2_occ_stop_eco.rst
+m4,vaduz_prs,sign-off mutants only (--seed 2 on the release sources; 24 of 30 caught; control 17 of 20),,,,,,,,02534ed (layout of t28),e6_clean_release.rst
+m5,vaduz_prs,sign-off mutants only (--seed 3 on the release sources; 25 of 30 caught; control 16 of 20),,,,,,,,02534ed (layout of t28),e6_clean_release.rst
+f1,vaduz_prs,sign-off design bench coverage mutants gatesim (testbench with the checks added for the survivors of m4 and m5; all pass; mutants 29 of 30 and 18 of 20),,,,,,,,44a7d74 (layout of t28),e6_clean_release.rst
+f2,vaduz_prs_eco,sign-off design bench coverage mutants gatesim in the patched copy (same testbench; all pass; coverage 99.2/97.1%; mutants 29 of 30 and 18 of 20),,,,,,,,44a7d74 (layout of e2),e6_clean_release.rst
+f3,prs_antenna,sign-off design bench coverage mutants gatesim (same testbench; all pass; mutants 28 of 30 and 20 of 20),,,,,,,,44a7d74 (layout of p28),e6_clean_release.rst
+m6,vaduz_prs,sign-off mutants only (--seed 2 with the added checks; 25 of 30 caught (bar 85%); control 19 of 20),,,,,,,,44a7d74 (layout of t28),e6_clean_release.rst
+m7,vaduz_prs,sign-off mutants only (--seed 3 with the added checks; 27 of 30 caught; control 17 of 20; passes),,,,,,,,44a7d74 (layout of t28),e6_clean_release.rst
+m8,vaduz_prs_eco,sign-off mutants only (--seed 3 on the patched sources with the added checks; 27 of 30; control 17 of 20; passes),,,,,,,,44a7d74 (layout of e2),e6_clean_release.rst

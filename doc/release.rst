@@ -12,7 +12,11 @@ Release 1.1 of Vaduz-PRS is commit e555dfd. It adds the register
 ``OCC_STOP`` (0x001C), the sticky bit ``STATUS[4]`` (``stop_hit``) and ID
 revision 2 (0x50525302) to the top level ``vaduz_prs``, as given in
 ``doc/interface.rst``. The four ``prs_antenna`` partitions, their layout and
-their views are release 1.0.1's.
+their views are release 1.0.1's. The commits after e555dfd add checks to
+the testbench for the survivors of two further mutant draws, rebase
+``eco/occ_stop.patch`` on them (its RTL, model and cases unchanged), and
+change the README, these pages and the run records. No RTL, constraint,
+layout script or layout of either release changes.
 
 How it is built
 ~~~~~~~~~~~~~~~
@@ -54,7 +58,34 @@ the stage and its figures.
 Verdicts
 ~~~~~~~~
 
-From the runs in the workspace on the ECO's layout, in the patched copy
+``make signoff`` on a clean checkout of e555dfd, with an empty build folder
+(``runs/e6_clean_release.rst``), rebuilt release 1.0.1's layouts and the
+ECO equal to the workspace's and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``prs_antenna``
+     - p31, with the release bars
+     - SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+   * - ``vaduz_prs`` (release 1.0.1)
+     - t31
+     - SIGNOFF OPEN: 29 passed; open: ir; not applicable: frozen, antenna,
+       rebuilt, faults
+   * - ``prs_antenna``
+     - e6p, in the patched copy
+     - SIGNOFF PASS: 28 passed; not applicable: lock, frozen, antenna,
+       rebuilt, levels, faults
+   * - ``vaduz_prs_eco``
+     - e6, in the patched copy, reading e6p
+     - SIGNOFF OPEN: 29 passed (frozen, levels, goals and record among
+       them); open: ir; not applicable: lock, antenna, rebuilt, faults
+
+The earlier runs in the workspace on the same layouts, in the patched copy
 (``runs/e2_occ_stop_eco.rst``):
 
 .. list-table::
@@ -84,7 +115,8 @@ locked limits stand beside the workspace, not beside the copy. The copy's
 clean clone beside the workspace ran and passed the lock check.
 
 The project's checks on the ECO'd top (``make checks-eco``, on e2's
-netlists and parasitics) all pass: flat timing (32 items), clock tree,
+netlists and parasitics, and again on e6's in the clean run, with equal
+reports) all pass: flat timing (32 items), clock tree,
 SLVT share, gated flops, floorplan targets, flat IR, power ratios and the
 four-state reset check. The scan shift passes on all 32 chains and the
 capture of one edge of each clock passes (``make shift-eco capture-eco``).
@@ -122,23 +154,13 @@ Open items
      - As in release 1.0.1: the command draws each partition's whole power
        at one M1 node at the partition's centre, where the top has no M1.
        The flat check ``ir_rule`` stands in and passes on the ECO'd top.
-   * - ``make signoff`` on a clean checkout
-     - not run whole
-     - A clean clone of the first release 1.1 commit built the layouts of
-       release 1.0.1 and the ECO from an empty build folder, equal to the
-       workspace's (``6_eco.def``, ``7_eco.def`` and the ECO's
-       ``final.def``), and signed off the partition under the release bars
-       (run p30, SIGNOFF PASS). It was stopped during the released top's
-       run, when run e2 showed that the ECO'd top's check of its levels
-       needs the partition's run in the patched copy. The sign-off runs of
-       release 1.1 (e2, e3p, e3) and its checks were made in the workspace
-       on the same layouts.
    * - Mutants of the new logic
      - one mutant of the command's draw lies there (caught)
      - The command draws over the whole design and cannot be aimed at the
        changed units. A further draw (``--seed 3``, run m3) placed none
        there and caught 25 of 30 (83%, bar 85%); its survivors lie in
-       release logic (``doc/verification.rst``).
+       release logic. With the checks added after the release, the same
+       draw catches 27 of 30 (run m8, ``doc/verification.rst``).
    * - Fault coverage, hand-off views in a chip flow, second mutant draw
      - as for release 1.0.1
      - See the open items of release 1.0.1 below.
@@ -164,9 +186,9 @@ Release 1.0.1
 Release 1.0.1 of Vaduz-PRS is commit fae3691: the top level ``vaduz_prs``
 with four copies of the hardened partition ``prs_antenna``, on ASAP7 at
 1.41 GHz. The RTL is frozen at commit a4bb66a. Release 1.0.1 changes no RTL,
-constraint, layout script or layout of release 1.0 (commit 70632c9). Commits
-after fae3691 change only the README, these pages and the run records under
-``runs/``.
+constraint, layout script or layout of release 1.0 (commit 70632c9). The
+commits after fae3691 add release 1.1 and testbench checks, and change no
+RTL, constraint, layout script or layout of release 1.0.1.
 
 Changes from 1.0
 ~~~~~~~~~~~~~~~~
@@ -295,11 +317,13 @@ Open items
      - No ATPG has been run. The shift simulation passes on all 32 chains
        and one capture edge of each clock is simulated.
    * - Mutants of a second draw
-     - 24 of 30 caught (80%, bar 85%) with ``--seed 2`` at the top
-     - The sign-off runs' own draw passes. A second draw on the release
-       sources left nine survivors in the partition's BIST and reset
-       logic, the ingress, a bank, the phase generator and the scheduler,
-       for which the bench has no test yet (``doc/verification.rst``).
+     - 24 of 30 caught (80%, bar 85%) with ``--seed 2`` at the top; 25 of
+       30 with the checks added after release 1.1
+     - The sign-off runs' own draw passes. Of the nine survivors of the
+       second draw, three are now caught (run m6). The other six, five of
+       them in the whole-design draw, change no output that the interface
+       defines under a legal input (``doc/verification.rst``), and the
+       command could not prove them equivalent on a design of this size.
    * - Hand-off views in a chip flow
      - not read back
      - The views are built and listed in the manifest, but no chip-level

@@ -249,9 +249,11 @@ Failed or not checked
   comparison, and an ``except`` entry that matches no change fails.
 * The command's mutant draw holds one mutant in the new logic (caught).
   A further draw (``--seed 3``, run m3) placed none there and caught 25 of
-  30 (83%, under the 85% bar); its five survivors lie in release logic and
-  have no test yet.
+  30 (83%, under the 85% bar); its five survivors lie in release logic.
+  With the testbench checks added later, the same draw catches 27 of 30
+  (run m8, ``runs/e6_clean_release.rst``).
 * DRC draws 1108, 1203 and 1301 to 1304 stopped when the disk filled up
   with the window files of the draws, and are not counted; the disk was
   cleared of older builds and the draws went on.
-* ``make signoff`` has not run whole on a clean checkout of release 1.1.
+* ``make signoff`` ran whole on a clean checkout of release 1.1 later
+  (runs p31, t31, e6p and e6, ``runs/e6_clean_release.rst``).

@@ -83,3 +83,7 @@ f3,prs_antenna,sign-off design bench coverage mutants gatesim (same testbench; a
 m6,vaduz_prs,sign-off mutants only (--seed 2 with the added checks; 25 of 30 caught (bar 85%); control 19 of 20),,,,,,,,44a7d74 (layout of t28),e6_clean_release.rst
 m7,vaduz_prs,sign-off mutants only (--seed 3 with the added checks; 27 of 30 caught; control 17 of 20; passes),,,,,,,,44a7d74 (layout of t28),e6_clean_release.rst
 m8,vaduz_prs_eco,sign-off mutants only (--seed 3 on the patched sources with the added checks; 27 of 30; control 17 of 20; passes),,,,,,,,44a7d74 (layout of e2),e6_clean_release.rst
+p31,prs_antenna,sign-off (whole; release bars; make signoff on a clean clone of release 1.1),9.2,0.0,9.1,0,0,8931,55537 synthesized,e555dfd,e6_clean_release.rst
+t31,vaduz_prs,sign-off (whole; open: ir tool item; same make signoff),13.0,0.0,10.5,0,0,3278,19149 synthesized,e555dfd,e6_clean_release.rst
+e6p,prs_antenna,sign-off (whole in the patched copy; same make signoff),9.2,0.0,9.1,0,0,8931,55537 synthesized,e555dfd,e6_clean_release.rst
+e6,vaduz_prs_eco,sign-off (whole in the patched copy; open: ir tool item; frozen and goals pass; same make signoff),13.0,0.0,10.8,0,0,3300,19350 synthesized (patched RTL),e555dfd,e6_clean_release.rst

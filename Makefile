@@ -227,7 +227,6 @@ check-floorplan: $(PART)/2_place.odb
 FLOW_TARGETS := sram-libs synth-prs_antenna floorplan-prs_antenna place-prs_antenna check-floorplan \
   groute-prs_antenna cts-prs_antenna route-prs_antenna eco-prs_antenna abstract-prs_antenna synth-vaduz_prs
 -include flow/top.mk
-include flow/eco.mk
 include flow/gds.mk
 include flow/handoff.mk
 include tools/equiv.mk
@@ -235,27 +234,22 @@ include flow/checks.mk
 include ci.mk
 flow: $(FLOW_TARGETS)
 
-# Sign off both levels and the ECO from the sources
-# The layouts of release 1.0.1, the ECO of release 1.1 on its top, and their
-# GDS are built first. Then the sign-off command runs on the partition, the
-# released top and the ECO'd top, the project's own checks run on the final
-# netlists and parasitics of both tops, the scan simulations on their final
-# netlists, and the hand-off views are collected. Every step after the build
+# Sign off both levels from the sources
+# The layouts of both levels and their GDS are built first. Then the sign-off
+# command runs on the partition and the top, the project's own checks run on
+# the top's final netlists and parasitics, the scan simulations on its final
+# netlist, and the hand-off views are collected. Every step after the build
 # runs even when an earlier one fails, and the target fails at the end. The
 # partition has no open item, so its whole run is made with the release bars.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff release
 signoff:
 	$(MAKE) flow gds-prs_antenna gds-vaduz_prs
-	$(MAKE) eco gds-eco
 	@status=0; \
 	signoff run signoff/prs_antenna.toml --release -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/vaduz_prs.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) -k checks CHECK_INPUTS=final || status=1; \
-	$(MAKE) checks-eco || status=1; \
 	$(MAKE) shift-final || status=1; \
-	$(MAKE) shift-eco capture-eco || status=1; \
 	$(MAKE) handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed, see above"; fi; \
 	exit $$status

@@ -2,9 +2,9 @@
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-sram-libs ci-sources ci-flow ci-early ci-routed ci-equiv ci-eco
+.PHONY: ci ci-model ci-sram-libs ci-sources ci-flow ci-early ci-routed ci-equiv
 
-ci: ci-model ci-sram-libs ci-sources ci-flow ci-early ci-routed ci-equiv ci-eco
+ci: ci-model ci-sram-libs ci-sources ci-flow ci-early ci-routed ci-equiv
 	@echo "ci: all steps passed"
 
 # Check the reference model and that the committed cases are current
@@ -64,9 +64,3 @@ ci-routed: ci-flow
 # Prove the last netlist of each level equal to its RTL
 ci-equiv: ci-routed
 	$(MAKE) equiv-final-prs_antenna equiv-final-vaduz_prs
-
-# Build the release 1.1 ECO on the routed top and prove its netlist equal to
-# the patched RTL
-ci-eco: ci-equiv
-	$(MAKE) eco
-	$(MAKE) equiv-final-eco

@@ -5,8 +5,7 @@ PARTITION_LIB_TT ?= $(PART)/abstract/prs_antenna_tt.lib
 HANDOFF_CHECKS := flat_timing clock_tree vt_share gated_flops floorplan_targets ir_rule power_ratios reset_xcheck
 
 .PHONY: handoff handoff-prs_antenna handoff-vaduz_prs handoff-reports
-# Release 1.0.1's views go to build/handoff and release 1.1's to build/handoff_1.1.
-handoff: handoff-reports handoff-eco
+handoff: handoff-reports
 HANDOFF_RUN ?= make signoff
 
 # handoff_view LEVEL VIEW CORNER MODE ODB LIBRARIES

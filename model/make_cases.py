@@ -17,7 +17,7 @@ EIGHTH_TURN = 1 << 21
 
 class Case:
     def __init__(self, name, table, ant_en, seed, occasions=1, run=1,
-                 stim=None, patterns=None):
+                 stim=None, patterns=None, stop=0):
         self.name = name
         self.table = table
         self.ant_en = ant_en
@@ -26,12 +26,19 @@ class Case:
         self.run = run
         self.stim = stim
         self.patterns = patterns or {}
+        self.stop = stop
 
 
 def scheduled_stim(case):
-    # List the symbols of every resource that runs, in table order.
+    # List the symbols of every resource that runs, in table order, until
+    # the occasion stop clears run.
     stim = []
-    for occasion in range(case.occasions if case.run else 0):
+    registers = model.Registers()
+    registers.edge(write=(model.ADDR_OCC_STOP, case.stop))
+    registers.edge(write=(model.ADDR_CTRL, case.run | (case.ant_en << 4)))
+    for occasion in range(case.occasions):
+        if not registers.run:
+            break
         first = 1
         for index, resource in enumerate(case.table):
             if not resource.runs_in(occasion):
@@ -42,6 +49,7 @@ def scheduled_stim(case):
                 stim.append(model.stim_word(pattern, first, 1, symbol == 0,
                                             beats))
                 first = 0
+        registers.edge(walk_end=True)
     return stim
 
 
@@ -185,8 +193,15 @@ def saturation():
     return Case("saturation", table, 0xF, 0x5BE0CD19, patterns=patterns)
 
 
+def stop():
+    # The muted table again, armed to stop after three walks of which the
+    # second finds no runnable resource. The walk would otherwise go on.
+    table = muted().table
+    return Case("stop", table, 0xF, 0x1F83D9AB, occasions=6, stop=3)
+
+
 CASES = [workload, partial, idle, small, combs, stalls, framing, muted,
-         saturation]
+         saturation, stop]
 
 
 # Checks of a case's purpose
@@ -249,6 +264,20 @@ def check_framing(result):
         raise AssertionError("framing flags %s" % flags)
 
 
+def check_stop(result):
+    runs = [(record[0] & 0xFF, (record[0] >> 8) & 0xFFFF)
+            for record in result.records]
+    if runs != [(0, 0), (0, 2), (2, 2)]:
+        raise AssertionError("stop runs %s" % runs)
+    registers = result.registers
+    if (registers.run, registers.stop_hit, registers.count,
+            registers.occasions) != (0, 1, 0, 3):
+        raise AssertionError("stop registers run %d stop_hit %d count %d "
+                             "occasions %d"
+                             % (registers.run, registers.stop_hit,
+                                registers.count, registers.occasions))
+
+
 def check_muted(result):
     runs = [(record[0] & 0xFF, (record[0] >> 8) & 0xFFFF)
             for record in result.records]
@@ -270,15 +299,154 @@ def register_writes(case):
         for word, value in enumerate(resource.words()[:6]):
             writes.append((model.ADDR_CFG + 32 * index + 4 * word, value))
     writes.append((model.ADDR_NUM_RES, len(case.table)))
+    if case.stop:
+        writes.append((model.ADDR_OCC_STOP, case.stop))
     writes.append((model.ADDR_CTRL, case.run | (case.ant_en << 4)))
     return ["%04x%08x" % write for write in writes]
+
+
+# Register reads of the occasion stop sequence
+
+STATE = (model.ADDR_CTRL, model.ADDR_STATUS, model.ADDR_OCC_COUNT,
+         model.ADDR_OCC_STOP)
+
+
+class StopSequence:
+    # Expected reads of the testbench's OCC_STOP sequence, which runs the
+    # small case's single resource once per occasion.
+
+    def __init__(self, ant_en):
+        self.ctrl = 1 | (ant_en << 4)
+        self.registers = model.Registers()
+        self.reads = []
+
+    def expect(self, *addresses):
+        for address in addresses:
+            self.reads.append((address, self.registers.read(address)))
+
+    def write(self, address, value):
+        self.registers.edge(write=(address, value))
+        if address == model.ADDR_CTRL and self.registers.run:
+            self.registers.busy = 1
+
+    def walk_end(self, write=None):
+        # The resource has left every antenna. While run stays 1 the next
+        # occasion's resource starts and waits for its tones.
+        self.registers.busy = 0
+        self.registers.edge(write=write, walk_end=True)
+        self.registers.busy = self.registers.run
+
+    def occasion(self, count):
+        self.write(model.ADDR_OCC_STOP, count)
+        self.write(model.ADDR_CTRL, self.ctrl)
+
+    def build(self):
+        registers = self.registers
+        ctrl = self.ctrl
+
+        # Reset values and the revision
+        self.expect(model.ADDR_ID, model.ADDR_OCC_STOP, model.ADDR_STATUS)
+
+        # Count of 1 written with the root gate closed
+        self.write(model.ADDR_NUM_RES, 1)
+        self.write(model.ADDR_OCC_STOP, 1)
+        self.expect(model.ADDR_OCC_STOP)
+        self.write(model.ADDR_CTRL, ctrl)
+        self.walk_end()
+        self.expect(*STATE)
+
+        # Count of 2, disarmed after one walk and armed again
+        self.occasion(2)
+        self.walk_end()
+        self.expect(model.ADDR_OCC_STOP, model.ADDR_OCC_COUNT,
+                    model.ADDR_STATUS)
+        self.write(model.ADDR_OCC_STOP, 0)
+        self.expect(model.ADDR_OCC_STOP)
+        self.walk_end()
+        self.expect(model.ADDR_CTRL, model.ADDR_OCC_STOP,
+                    model.ADDR_OCC_COUNT, model.ADDR_STATUS)
+        self.write(model.ADDR_OCC_STOP, 2)
+        self.walk_end()
+        self.walk_end()
+        self.expect(*STATE)
+
+        # CTRL read in the expiry cycle, then a core reset
+        self.occasion(1)
+        registers.busy = 0
+        self.expect(model.ADDR_CTRL)
+        self.walk_end()
+        registers.core_reset()
+        self.write(model.ADDR_NUM_RES, 1)
+
+        # STATUS and OCC_STOP read in the expiry cycle
+        for address in (model.ADDR_STATUS, model.ADDR_OCC_STOP):
+            self.occasion(1)
+            registers.busy = 0
+            self.expect(address)
+            self.walk_end()
+            self.expect(*STATE)
+
+        # OCC_STOP written in the walk-end cycle and in the cycle before
+        self.occasion(1)
+        self.walk_end(write=(model.ADDR_OCC_STOP, 1))
+        self.expect(*STATE)
+        self.walk_end()
+        self.expect(*STATE)
+        self.occasion(1)
+        self.write(model.ADDR_OCC_STOP, 1)
+        self.walk_end()
+        self.expect(*STATE)
+
+        # CTRL written in the expiry cycle and in the cycle after
+        self.occasion(1)
+        self.walk_end(write=(model.ADDR_CTRL, 0x51))
+        self.expect(*STATE)
+        self.occasion(1)
+        self.walk_end()
+        self.write(model.ADDR_CTRL, 0x51)
+        self.expect(*STATE)
+        self.write(model.ADDR_OCC_STOP, 1)
+        self.expect(model.ADDR_STATUS)
+        self.walk_end()
+        self.expect(*STATE)
+
+        # Core reset in mid-count
+        self.occasion(3)
+        self.walk_end()
+        self.expect(model.ADDR_OCC_STOP)
+        registers.core_reset()
+        self.expect(*STATE)
+        self.write(model.ADDR_NUM_RES, 1)
+        self.occasion(1)
+        self.walk_end()
+        self.expect(*STATE)
+
+        # Register reset in mid-count
+        self.occasion(3)
+        self.walk_end()
+        self.expect(model.ADDR_OCC_STOP)
+        self.expect(*STATE)
+        self.walk_end()
+        self.walk_end()
+        self.expect(*STATE)
+
+        # Run cleared by the host before the count expires
+        self.occasion(2)
+        self.walk_end()
+        self.write(model.ADDR_CTRL, ctrl & ~1)
+        registers.busy = 0
+        self.expect(*STATE)
+        self.write(model.ADDR_CTRL, ctrl)
+        self.walk_end()
+        self.expect(*STATE)
+        return self.reads
 
 
 def build(case, directory):
     stim = case.stim if case.stim is not None else scheduled_stim(case)
     streams = model.generate_streams(stim, case.seed)
     result = model.run_block(case.table, len(case.table), case.ant_en,
-                             streams, case.occasions)
+                             streams, case.occasions, stop=case.stop)
 
     path = os.path.join(directory, case.name)
     os.makedirs(path, exist_ok=True)
@@ -292,6 +460,13 @@ def build(case, directory):
     write_lines(os.path.join(path, "rec.hex"),
                 ["%08x%08x" % (word1, word0)
                  for word0, word1 in result.records])
+    if case.stop:
+        reads = StopSequence(small().ant_en).build()
+        registers = result.registers
+        registers.busy = 0
+        reads += [(address, registers.read(address)) for address in STATE]
+        write_lines(os.path.join(path, "reads.hex"),
+                    ["%04x%08x" % read for read in reads])
 
     # Keep every case clear of sat16(-(-32768)) in the descrambler, because
     # whether it sets the saturation flag is not settled.
@@ -332,6 +507,8 @@ def main():
             check_framing(result)
         elif case.name == "muted":
             check_muted(result)
+        elif case.name == "stop":
+            check_stop(result)
     print("cases written to %s" % os.path.normpath(arguments.out))
     return 0
 

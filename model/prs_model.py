@@ -21,9 +21,14 @@ COMB_ORDER = {
     12: [0, 6, 3, 9, 1, 7, 4, 10, 2, 8, 5, 11],
 }
 
+ADDR_ID = 0x0000
 ADDR_CTRL = 0x0004
 ADDR_NUM_RES = 0x0008
+ADDR_STATUS = 0x000C
+ADDR_OCC_COUNT = 0x0010
+ADDR_OCC_STOP = 0x001C
 ADDR_CFG = 0x1000
+ID_VALUE = 0x50525302
 
 
 def sat16(value):
@@ -298,23 +303,82 @@ def frame_symbol(stream, position, nprb):
     return tones, position, short, long
 
 
+# Registers that the walk ends act on
+
+class Registers:
+    # CTRL, STATUS, OCC_COUNT and OCC_STOP edge by edge. The caller sets busy,
+    # because it follows the table and the tones.
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.run = 0
+        self.ant_en = 0
+        self.count = 0
+        self.stop_hit = 0
+        self.occasions = 0
+        self.busy = 0
+
+    def read(self, address):
+        if address == ADDR_ID:
+            return ID_VALUE
+        if address == ADDR_CTRL:
+            return self.run | (self.ant_en << 4)
+        if address == ADDR_STATUS:
+            return self.busy | (1 << 1) | (self.stop_hit << 4)
+        if address == ADDR_OCC_COUNT:
+            return self.occasions
+        if address == ADDR_OCC_STOP:
+            return self.count
+        raise ValueError("register %#06x is not modelled" % address)
+
+    def edge(self, write=None, walk_end=False):
+        # A write and a walk end may meet on one edge. A read in that cycle
+        # sees the values from before the edge.
+        stop_write = write is not None and write[0] == ADDR_OCC_STOP
+        expire = walk_end and self.count == 1 and not stop_write
+        if walk_end:
+            self.occasions = (self.occasions + 1) & 0xFFFFFFFF
+            if self.count and not stop_write:
+                self.count -= 1
+        if write is not None:
+            address, value = write
+            if address == ADDR_CTRL:
+                self.run = value & 1
+                self.ant_en = (value >> 4) & 0xF
+            elif address == ADDR_OCC_STOP:
+                self.count = value & 0xFFFF
+                self.stop_hit = 0
+        if expire:
+            self.run = 0
+            self.stop_hit = 1
+
+
 # Whole block
 
 class BlockResult:
     def __init__(self, antennas):
         self.records = []
         self.estimates = [[] for _ in range(antennas)]
-        self.occasions = 0
+        self.registers = Registers()
         self.notes = []
 
 
-def run_block(table, num_res, ant_en, streams, occasions, antennas=4):
-    # Start from a core reset and walk the table for the given occasions.
-    # Every enabled antenna must use up its stream exactly.
+def run_block(table, num_res, ant_en, streams, occasions, antennas=4,
+              stop=0):
+    # Start from a core reset, arm OCC_STOP with stop, set run and walk the
+    # table for the given occasions or until the count clears run. Every
+    # enabled antenna must use up its stream exactly.
     result = BlockResult(antennas)
+    registers = result.registers
+    registers.edge(write=(ADDR_OCC_STOP, stop))
+    registers.edge(write=(ADDR_CTRL, 1 | (ant_en << 4)))
     enabled = [n for n in range(antennas) if (ant_en >> n) & 1]
     positions = [0] * antennas
     for occasion in range(occasions):
+        if not registers.run:
+            break
         for index in range(num_res):
             resource = table[index]
             if not resource.runs_in(occasion):
@@ -347,7 +411,7 @@ def run_block(table, num_res, ant_en, streams, occasions, antennas=4):
             word0 |= long_flags << 28
             word1 = sat_flags
             result.records.append((word0, word1))
-        result.occasions += 1
+        registers.edge(walk_end=True)
     for antenna in enabled:
         if positions[antenna] != len(streams[antenna]):
             raise ValueError("antenna %d: %d of %d beats left over"

@@ -36,12 +36,17 @@ module vaduz_prs_tb;
   localparam logic [15:0] ADDR_OCC_COUNT = 16'h0010;
   localparam logic [15:0] ADDR_REC_PTR = 16'h0014;
   localparam logic [15:0] ADDR_ERR = 16'h0018;
+  localparam logic [15:0] ADDR_OCC_STOP = 16'h001C;
   localparam logic [15:0] ADDR_BIST_CTRL = 16'h0020;
   localparam logic [15:0] ADDR_BIST_STATUS = 16'h0024;
   localparam logic [15:0] ADDR_BIST_BANK = 16'h0028;
   localparam logic [15:0] ADDR_CFG = 16'h1000;
   localparam logic [15:0] ADDR_REC = 16'h2000;
-  localparam logic [31:0] ID_VALUE = 32'h5052_5301;
+  localparam logic [31:0] ID_VALUE = 32'h5052_5302;
+
+  localparam int MAX_STOP_READS = 256;
+  localparam int PROBE_EDGES = 8;
+  localparam int PROBE_OFFSETS = 256;
 
   localparam int MODE_OFF = 0;
   localparam int MODE_STREAM = 1;
@@ -167,6 +172,7 @@ module vaduz_prs_tb;
   logic [31:0] table_word [128][8];
   logic [31:0] case_ctrl = 32'd0;
   logic [31:0] case_num_res = 32'd0;
+  logic [31:0] case_stop = 32'd0;
   int sequence_resource [MAX_SERIALS];
   int sequence_occasion [MAX_SERIALS];
   int sequence_count = 0;
@@ -254,6 +260,15 @@ module vaduz_prs_tb;
   bit previous_req = 1'b0;
   logic [31:0] previous_rdata = '0;
   int acks_in_request = 0;
+
+  // Occasion stop
+  logic [47:0] stop_reads [MAX_STOP_READS];
+  int stop_read_count = 0;
+  int stop_read_next = 0;
+  longint ready_hold_until = 0;
+  int core_period_ps = 709;
+  int probe_phase_low = 0;
+  int probe_phase_high = 0;
 
   // Faults named by the SRAM models' plusargs
   logic [3:0] fault_partitions = '0;
@@ -429,6 +444,7 @@ module vaduz_prs_tb;
       for (int w = 0; w < 8; w++) table_word[i][w] = 32'd0;
     case_ctrl = 32'd0;
     case_num_res = 32'd0;
+    case_stop = 32'd0;
     for (int i = 0; i < regs_count; i++) begin
       logic [15:0] address;
       logic [31:0] data;
@@ -437,15 +453,17 @@ module vaduz_prs_tb;
       if (address >= ADDR_CFG && address < ADDR_REC) table_word[(address - ADDR_CFG) >> 5][address[4:2]] = data;
       else if (address == ADDR_CTRL) case_ctrl = data;
       else if (address == ADDR_NUM_RES) case_num_res = data;
+      else if (address == ADDR_OCC_STOP) case_stop = data;
     end
     if (regs_mem[regs_count - 1][47:32] != ADDR_CTRL) begin
       fail("the last write of regs.hex is not CTRL");
       ok = 1'b0;
     end
 
-    // Walk the schedule
+    // Walk the schedule up to the occasion stop
     sequence_count = 0;
-    for (int occasion = 0; occasion < 1100 && sequence_count < MAX_SERIALS; occasion++)
+    for (int occasion = 0; occasion < 1100 && sequence_count < MAX_SERIALS
+         && (case_stop[15:0] == 16'd0 || occasion < int'(case_stop[15:0])); occasion++)
       for (int r = 0; r < int'(case_num_res[7:0]) && r < 128 && sequence_count < MAX_SERIALS; r++)
         if (table_word[r][0][0] && !table_word[r][2][occasion % 16]) begin
           sequence_resource[sequence_count] = r;
@@ -795,6 +813,7 @@ module vaduz_prs_tb;
     // Choose the next estimate ready
     for (int a = 0; a < ANTENNAS; a++) begin
       if (!rst_core_n) next_ready[a] = 1'b0;
+      else if (core_cycles < ready_hold_until) next_ready[a] = 1'b0;
       else if (hold_left[a] > 0 && pending_head[a] == hold_grid[a] && est_valid[a] === 1'b1) begin
         hold_left[a]--;
         next_ready[a] = 1'b0;
@@ -1193,8 +1212,8 @@ module vaduz_prs_tb;
     return 0;
   endfunction
 
-  // Records, occasion count and error flags after the traffic has settled.
-  task automatic check_results(input logic [31:0] ctrl);
+  // Records and error flags after the traffic has settled.
+  task automatic check_records();
     logic [31:0] word0;
     logic [31:0] word1;
     logic [11:0] flags;
@@ -1208,10 +1227,22 @@ module vaduz_prs_tb;
                        j, word1, word0, expected_record[j][63:32], expected_record[j][31:0]));
       flags |= {expected_record[j][35:32], expected_record[j][31:28], expected_record[j][27:24]};
     end
+    reg_expect(ADDR_ERR, 32'(flags), 32'hFFFF_FFFF, "ERR");
+  endtask
+
+  // Records, occasion count, error flags and status after the traffic has
+  // settled. A case that arms OCC_STOP is compared with the model's reads.
+  task automatic check_results(input logic [31:0] ctrl);
+    check_records();
+    if (case_stop[15:0] != 16'd0) begin
+      if (stop_read_next >= stop_read_count) fail("no model reads left for the stop case");
+      while (stop_read_next < stop_read_count)
+        stop_expect(stop_reads[stop_read_next][47:32], "after the case's stop");
+      return;
+    end
     if (!ctrl[0]) reg_expect(ADDR_OCC_COUNT, 32'd0, 32'hFFFF_FFFF, "OCC_COUNT with run 0");
     else if (resources_fed < sequence_count)
       reg_expect(ADDR_OCC_COUNT, 32'(sequence_occasion[resources_fed]), 32'hFFFF_FFFF, "OCC_COUNT");
-    reg_expect(ADDR_ERR, 32'(flags), 32'hFFFF_FFFF, "ERR");
     reg_expect(ADDR_STATUS, 32'h2 | bist_status_bits, ctrl[0] ? 32'hFFFF_FFFE : 32'hFFFF_FFFF, "STATUS");
   endtask
 
@@ -1443,7 +1474,7 @@ module vaduz_prs_tb;
       reg_expect(ADDR_BIST_BANK + 16'(4 * n), 32'd0, 32'hFFFF_FFFF, $sformatf("BIST_BANK%0d after reset", n));
 
     // Read unmapped addresses
-    unmapped = '{16'h001C, 16'h0038, 16'h003C, 16'h0100, 16'h0FFC, 16'h2800, 16'h3000, 16'h8000, 16'hFFFC};
+    unmapped = '{16'h0040, 16'h0038, 16'h003C, 16'h0100, 16'h0FFC, 16'h2800, 16'h3000, 16'h8000, 16'hFFFC};
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hFFFF_FFFF);
       reg_expect(unmapped[i], 32'd0, 32'hFFFF_FFFF, "unmapped address");
@@ -1471,6 +1502,14 @@ module vaduz_prs_tb;
     reg_write(ADDR_NUM_RES, 32'h0);
     reg_write(ADDR_ERR, 32'hFFFF_FFFF);
     reg_expect(ADDR_ERR, 32'd0, 32'hFFFF_FFFF, "ERR with nothing to clear");
+    reg_expect(ADDR_OCC_STOP, 32'd0, 32'hFFFF_FFFF, "OCC_STOP after reset");
+    reg_write(ADDR_OCC_STOP, 32'hFFFF_FFFF);
+    reg_expect(ADDR_OCC_STOP, 32'h0000_FFFF, 32'hFFFF_FFFF, "OCC_STOP.count");
+    reg_write(ADDR_OCC_STOP, 32'h5A5A_A5A5);
+    reg_expect(ADDR_OCC_STOP, 32'h0000_A5A5, 32'hFFFF_FFFF, "OCC_STOP.count");
+    reg_expect(ADDR_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS with OCC_STOP armed and run 0");
+    reg_write(ADDR_OCC_STOP, 32'h0);
+    reg_expect(ADDR_OCC_STOP, 32'd0, 32'hFFFF_FFFF, "OCC_STOP disarmed");
 
     // Start BIST in functional mode
     reg_write(ADDR_BIST_CTRL, 32'h1);
@@ -2190,6 +2229,343 @@ module vaduz_prs_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Occasion stop
+
+  task automatic load_stop_reads(output bit ok);
+    string path;
+    path = {case_folder, "/stop/reads.hex"};
+    for (int i = 0; i < MAX_STOP_READS; i++) stop_reads[i] = '1;
+    require_file(path, ok);
+    if (!ok) return;
+    $readmemh(path, stop_reads);
+    stop_read_count = 0;
+    while (stop_read_count < MAX_STOP_READS && stop_reads[stop_read_count] !== '1) stop_read_count++;
+    stop_read_next = 0;
+    $display("[%0t] %0d register reads expected by the model", $time, stop_read_count);
+  endtask
+
+  // The model's reads come in the order of this sequence, so each must name
+  // the register that the bench reads.
+  task automatic stop_expect_value(input logic [15:0] address, input logic [31:0] value, input string what);
+    logic [47:0] line;
+    if (stop_read_next >= stop_read_count) begin
+      fail($sformatf("%s: no model read left for %h", what, address));
+      return;
+    end
+    line = stop_reads[stop_read_next];
+    stop_read_next++;
+    if (line[47:32] != address)
+      fail($sformatf("%s: the model reads %h next, not %h", what, line[47:32], address));
+    else if (value !== line[31:0])
+      fail($sformatf("%s: read %h from %h, the model gives %h", what, value, address, line[31:0]));
+  endtask
+
+  task automatic stop_expect(input logic [15:0] address, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    stop_expect_value(address, data, what);
+  endtask
+
+  task automatic stop_expect_state(input string what);
+    $display("[%0t] registers %s", $time, what);
+    stop_expect(ADDR_CTRL, {"CTRL ", what});
+    stop_expect(ADDR_STATUS, {"STATUS ", what});
+    stop_expect(ADDR_OCC_COUNT, {"OCC_COUNT ", what});
+    stop_expect(ADDR_OCC_STOP, {"OCC_STOP ", what});
+  endtask
+
+  function automatic void plan_stop_passes(input logic [3:0] enabled);
+    for (int a = 0; a < ANTENNAS; a++) plan[a] = enabled[a] ? '1 : '0;
+  endfunction
+
+  task automatic start_stop_passes(input int count, input int hold, input logic [3:0] enabled);
+    plan_stop_passes(enabled);
+    hold_pass = hold;
+    traffic_begin(count);
+  endtask
+
+  task automatic finish_stop_passes();
+    hold_pass = -1;
+    wait_traffic();
+    wait_core(300);
+  endtask
+
+  // The ingress takes the first beats of a pass before the walk ahead of it
+  // ends, so wait for the earlier grids to leave and the walk to end.
+  task automatic wait_walk(input int pass);
+    bit out;
+    wait_held(pass);
+    do begin
+      @(posedge clk_core);
+      out = 1'b1;
+      for (int a = 0; a < ANTENNAS; a++)
+        if (plan[a][pass] && pending_head[a] < pass) out = 1'b0;
+    end while (!out && !stalled);
+    wait_core(100);
+  endtask
+
+  function automatic bit grids_waiting();
+    for (int a = 0; a < ANTENNAS; a++)
+      if (plan[a] != '0 && (drive_mode[a] == MODE_STREAM || drive_mode[a] == MODE_TAIL || est_valid[a] !== 1'b1))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A probe is raised a fixed number of clk_reg cycles after an edge whose
+  // phase lies in the widest window over which neither the clk_core edges
+  // in the next 32 clk_reg cycles nor the cycle count at the edge change.
+  // It then reaches the core on the same cycle after that count every time.
+  function automatic void choose_probe_window();
+    int bounds [$];
+    int widest;
+    int reg_period_ps;
+    core_period_ps = int'((core_high_ns + core_low_ns) * 1000.0);
+    reg_period_ps = int'(REG_PERIOD_NS * 1000.0);
+    bounds.push_back(0);
+    bounds.push_back(core_period_ps);
+    bounds.push_back(core_period_ps - int'(SAMPLE_NS * 1000.0));
+    for (int n = 1; n <= 32; n++)
+      bounds.push_back((core_period_ps - (reg_period_ps * n) % core_period_ps) % core_period_ps);
+    bounds.sort();
+    widest = 0;
+    for (int i = 0; i + 1 < bounds.size(); i++)
+      if (bounds[i + 1] - bounds[i] > widest) begin
+        widest = bounds[i + 1] - bounds[i];
+        probe_phase_low = bounds[i] + 2;
+        probe_phase_high = bounds[i + 1] - 2;
+      end
+    $display("[%0t] probes raised from clk_reg edges %0d to %0d ps after a clk_core edge",
+             $time, probe_phase_low, probe_phase_high);
+  endfunction
+
+  // One occasion of the small case whose grids wait at the outputs. They
+  // leave from the given offset after a probe window edge, and the probe
+  // access is raised PROBE_EDGES clk_reg cycles after that edge.
+  task automatic stop_trial(input int offset, input logic [31:0] preset, input bit write,
+                            input logic [15:0] address, input logic [31:0] data, output logic [31:0] rdata);
+    int edges;
+    real now;
+    longint phase;
+    bit done;
+
+    // Start the occasion with the outputs held
+    reg_write(ADDR_OCC_STOP, preset);
+    start_stop_passes(1, -1, case_ctrl[7:4]);
+    ready_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    reg_write(ADDR_CTRL, case_ctrl);
+    while (!grids_waiting() && !stalled) @(posedge clk_core);
+    wait_core(20);
+
+    // Wait for an edge in the probe window and set the release
+    edges = 0;
+    do begin
+      @(posedge clk_reg);
+      now = $realtime;
+      phase = longint'(now * 1000.0) % longint'(core_period_ps);
+      edges++;
+    end while ((phase < probe_phase_low || phase > probe_phase_high) && edges < 4000);
+    if (edges >= 4000) fail("no clk_reg edge in the probe window");
+    ready_hold_until = core_cycles + offset;
+    $display("[%0t] probe window edge %0d ps after a clk_core edge, core cycle %0d, grids leave at %0d",
+             $time, phase, core_cycles, ready_hold_until);
+
+    // Raise the probe
+    repeat (PROBE_EDGES - 1) @(posedge clk_reg);
+    reg_access(write, address, data, rdata, done);
+    if (!done) fail($sformatf("probe access to %h not completed", address));
+    wait_traffic();
+    ready_hold_until = 0;
+    wait_core(300);
+  endtask
+
+  // Find the smallest offset at which a CTRL read on the probe's edge still
+  // sees run at 1. There the walk end, and with a count of 1 the expiry, falls
+  // on the probe's edge.
+  task automatic find_walk_end_offset(output int offset, output logic [31:0] ctrl_seen);
+    int low;
+    int high;
+    int middle;
+    logic [31:0] value;
+    low = 0;
+    high = PROBE_OFFSETS - 1;
+    offset = high;
+    ctrl_seen = 32'd0;
+
+    // Check both ends
+    stop_trial(high, 32'd1, 1'b0, ADDR_CTRL, 32'd0, value);
+    ctrl_seen = value;
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("CTRL read %h with the walk end %0d cycles late, expected run at 1", value, high));
+      return;
+    end
+    stop_trial(low, 32'd1, 1'b0, ADDR_CTRL, 32'd0, value);
+    if (value[0] !== 1'b0) begin
+      fail($sformatf("CTRL read %h with the walk end %0d cycles late, expected run at 0", value, low));
+      return;
+    end
+
+    // Halve the interval
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      stop_trial(middle, 32'd1, 1'b0, ADDR_CTRL, 32'd0, value);
+      $display("[%0t] offset %0d: CTRL read %h", $time, middle, value);
+      if (value[0] === 1'b1) begin
+        high = middle;
+        ctrl_seen = value;
+      end else begin
+        low = middle;
+      end
+    end
+    offset = high;
+  endtask
+
+  task automatic test_occ_stop();
+    bit ok;
+    int walk_end;
+    logic [31:0] ctrl;
+    logic [31:0] ctrl_seen;
+    logic [31:0] value;
+    logic [31:0] restart;
+    $display("[%0t] occasion stop", $time);
+
+    load_stop_reads(ok);
+    if (!ok) return;
+    core_reset_pulse(24);
+    wait_sweep_ready();
+    load_case("small", ok);
+    if (!ok) return;
+    ctrl = case_ctrl;
+    restart = {ctrl[31:8], 4'b0101, ctrl[3:0]};
+    choose_probe_window();
+
+    // Reset values and the revision
+    stop_expect(ADDR_ID, "ID");
+    stop_expect(ADDR_OCC_STOP, "OCC_STOP after the core reset");
+    stop_expect(ADDR_STATUS, "STATUS after the core reset");
+
+    // Arm a count of 1 while the root gate is closed
+    for (int i = 0; i < regs_count - 1; i++) reg_write(regs_mem[i][47:32], regs_mem[i][31:0]);
+    wait_core(20);
+    reg_write(ADDR_OCC_STOP, 32'd1);
+    stop_expect(ADDR_OCC_STOP, "OCC_STOP written with the root gate closed");
+    start_stop_passes(1, -1, ctrl[7:4]);
+    reg_write(ADDR_CTRL, ctrl);
+    finish_stop_passes();
+    stop_expect_state("after a count of 1");
+    check_records();
+
+    // Disarm a count of 2 after one walk, then arm it again
+    reg_write(ADDR_OCC_STOP, 32'd2);
+    start_stop_passes(4, 1, ctrl[7:4]);
+    reg_write(ADDR_CTRL, ctrl);
+    wait_walk(1);
+    stop_expect(ADDR_OCC_STOP, "OCC_STOP a walk into a count of 2");
+    stop_expect(ADDR_OCC_COUNT, "OCC_COUNT a walk into a count of 2");
+    stop_expect(ADDR_STATUS, "STATUS a walk into a count of 2");
+    reg_write(ADDR_OCC_STOP, 32'd0);
+    stop_expect(ADDR_OCC_STOP, "OCC_STOP disarmed");
+    hold_pass = 2;
+    wait_walk(2);
+    stop_expect(ADDR_CTRL, "CTRL a walk after the disarm");
+    stop_expect(ADDR_OCC_STOP, "OCC_STOP a walk after the disarm");
+    stop_expect(ADDR_OCC_COUNT, "OCC_COUNT a walk after the disarm");
+    stop_expect(ADDR_STATUS, "STATUS a walk after the disarm");
+    reg_write(ADDR_OCC_STOP, 32'd2);
+    finish_stop_passes();
+    stop_expect_state("after the count armed again");
+    check_records();
+
+    // Place the walk end on a probe's edge
+    find_walk_end_offset(walk_end, ctrl_seen);
+    $display("[%0t] walk end on the probe's edge with the grids released at offset %0d", $time, walk_end);
+    stop_expect_value(ADDR_CTRL, ctrl_seen, "CTRL read in the expiry cycle");
+    check_records();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_sweep_ready();
+    reg_write(ADDR_NUM_RES, case_num_res);
+
+    // Read STATUS and OCC_STOP in the expiry cycle
+    stop_trial(walk_end, 32'd1, 1'b0, ADDR_STATUS, 32'd0, value);
+    stop_expect_value(ADDR_STATUS, value, "STATUS read in the expiry cycle");
+    stop_expect_state("after the STATUS read in the expiry cycle");
+    stop_trial(walk_end, 32'd1, 1'b0, ADDR_OCC_STOP, 32'd0, value);
+    stop_expect_value(ADDR_OCC_STOP, value, "OCC_STOP read in the expiry cycle");
+    stop_expect_state("after the OCC_STOP read in the expiry cycle");
+
+    // Write OCC_STOP in the walk-end cycle, and in the cycle before it
+    stop_trial(walk_end, 32'd1, 1'b1, ADDR_OCC_STOP, 32'd1, value);
+    stop_expect_state("after OCC_STOP written in the walk-end cycle");
+    start_stop_passes(1, -1, ctrl[7:4]);
+    finish_stop_passes();
+    stop_expect_state("a walk after OCC_STOP written in the walk-end cycle");
+    stop_trial(walk_end + 1, 32'd1, 1'b1, ADDR_OCC_STOP, 32'd1, value);
+    stop_expect_state("after OCC_STOP written a cycle before the walk end");
+
+    // Write CTRL in the expiry cycle, and in the cycle after it
+    stop_trial(walk_end, 32'd1, 1'b1, ADDR_CTRL, restart, value);
+    stop_expect_state("after CTRL written in the expiry cycle");
+    stop_trial(walk_end - 1, 32'd1, 1'b1, ADDR_CTRL, restart, value);
+    stop_expect_state("after CTRL written a cycle after the expiry");
+    reg_write(ADDR_OCC_STOP, 32'd1);
+    stop_expect(ADDR_STATUS, "STATUS after stop_hit cleared by OCC_STOP");
+    start_stop_passes(1, -1, restart[7:4]);
+    finish_stop_passes();
+    stop_expect_state("a walk after the restart");
+    check_records();
+
+    // Reset the core in mid-count
+    reg_write(ADDR_OCC_STOP, 32'd3);
+    start_stop_passes(2, 1, ctrl[7:4]);
+    reg_write(ADDR_CTRL, ctrl);
+    wait_walk(1);
+    stop_expect(ADDR_OCC_STOP, "OCC_STOP before the core reset");
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_sweep_ready();
+    stop_expect_state("after a core reset in mid-count");
+    reg_write(ADDR_NUM_RES, case_num_res);
+    reg_write(ADDR_OCC_STOP, 32'd1);
+    start_stop_passes(1, -1, ctrl[7:4]);
+    reg_write(ADDR_CTRL, ctrl);
+    finish_stop_passes();
+    stop_expect_state("a walk after the core reset");
+    check_records();
+
+    // Reset the register port in mid-count
+    reg_write(ADDR_OCC_STOP, 32'd3);
+    start_stop_passes(3, 1, ctrl[7:4]);
+    reg_write(ADDR_CTRL, ctrl);
+    wait_walk(1);
+    stop_expect(ADDR_OCC_STOP, "OCC_STOP before the register reset");
+    reg_reset_pulse(REG_RESET_MIN);
+    stop_expect_state("after a register reset in mid-count");
+    finish_stop_passes();
+    stop_expect_state("after the count expired");
+    check_records();
+
+    // Clear run before the count expires, then restart
+    reg_write(ADDR_OCC_STOP, 32'd2);
+    start_stop_passes(2, 1, ctrl[7:4]);
+    reg_write(ADDR_CTRL, ctrl);
+    wait_walk(1);
+    reg_write(ADDR_CTRL, ctrl & ~32'd1);
+    finish_stop_passes();
+    stop_expect_state("after run cleared in mid-count");
+    start_stop_passes(1, -1, ctrl[7:4]);
+    expected_record[expected_records - 1][23:8] = expected_record[expected_records - 2][23:8];
+    reg_write(ADDR_CTRL, ctrl);
+    finish_stop_passes();
+    stop_expect_state("after the walk restarted");
+    check_records();
+
+    // Count 3 over muted occasions and a walk with no runnable resource
+    core_reset_pulse(24);
+    wait_sweep_ready();
+    run_case("stop", 0, 0, 1'b0);
+    if (stop_read_next != stop_read_count)
+      fail($sformatf("%0d of the model's reads were not made", stop_read_count - stop_read_next));
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
 
   task automatic run_tests();
@@ -2216,6 +2592,11 @@ module vaduz_prs_tb;
       sweep_register_reset();
       test_antenna_switch();
       test_scan_mode_resets();
+      test_occ_stop();
+    end
+    if (test_selected("stop")) begin
+      selected = 1'b1;
+      test_occ_stop();
     end
     foreach (case_names[i]) begin
       if (!test_selected(case_names[i])) continue;

@@ -65,6 +65,7 @@ module occasion_sched #(
   output wire                 root_enable,
   output wire                 busy,
   output wire                 ready,
+  output wire                 walk_end,
   output wire [31:0]          occ_count,
   output wire [7:0]           rec_ptr,
   output wire [7:0]           err_set
@@ -837,6 +838,7 @@ module occasion_sched #(
                 (state == S_SETUP0) | (state == S_SETUP1) | (state == S_RUN) | (state == S_DRAIN) |
                 (retire != R_IDLE);
   assign ready = ready_all;
+  assign walk_end = (state == S_WALK_END) & (retire == R_IDLE);
   assign occ_count = occasion;
   assign rec_ptr = record_ptr;
   assign err_set = {long_q, short_q};

@@ -25,6 +25,7 @@ module reg_port (
 
   input  wire         busy,
   input  wire         ready,
+  input  wire         walk_end,
   input  wire [31:0]  occ_count,
   input  wire [7:0]   rec_ptr,
   input  wire [7:0]   err_set,
@@ -60,7 +61,7 @@ module reg_port (
   localparam [1:0] C_BUSY = 2'd1;
   localparam [1:0] C_ACK  = 2'd2;
 
-  localparam [31:0] ID_VALUE = 32'h5052_5301;
+  localparam [31:0] ID_VALUE = 32'h5052_5302;
 
   // Host side on clk_reg
   reg         req_q;
@@ -218,6 +219,7 @@ module reg_port (
   wire is_occ_count   = (word_addr == 14'h0004);
   wire is_rec_ptr     = (word_addr == 14'h0005);
   wire is_err         = (word_addr == 14'h0006);
+  wire is_occ_stop    = (word_addr == 14'h0007);
   wire is_bist_ctrl   = (word_addr == 14'h0008);
   wire is_bist_status = (word_addr == 14'h0009);
   wire is_bist_bank   = (word_addr[13:4] == 10'd0) & (word_addr[3:0] >= 4'hA) & (word_addr[3:0] <= 4'hD);
@@ -260,14 +262,62 @@ module reg_port (
   reg [3:0]  ant_en_q;
   reg [7:0]  num_res_q;
   reg [7:0]  err_q;
+  reg [15:0] stop_count;
+  reg        stop_hit;
 
+  // Decode the occasion stop
+  wire stop_write = write_simple & is_occ_stop;
+  wire stop_upper = |stop_count[15:1];
+  wire stop_armed = stop_upper | stop_count[0];
+  wire stop_last = ~stop_upper & stop_count[0];
+  wire stop_expire = walk_end & stop_last & ~stop_write;
+
+  // The expiry clears run even when a CTRL write meets it
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       run_q <= 1'b0;
-      ant_en_q <= 4'd0;
+    end else if (stop_expire) begin
+      run_q <= 1'b0;
     end else if (write_simple & is_ctrl) begin
       run_q <= host_wdata[0];
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      ant_en_q <= 4'd0;
+    end else if (write_simple & is_ctrl) begin
       ant_en_q <= host_wdata[7:4];
+    end
+  end
+
+  // Clock the count from the ungated clock through a gate of its own. Behind
+  // the root gate, a write to an idle block would come one edge before that
+  // gate opens and be lost.
+  wire stop_enable = ~rst_core_n | stop_write | (walk_end & stop_armed);
+  wire clk_stop;
+
+  clk_gate u_gate_stop (
+    .clk         (clk_core),
+    .enable      (stop_enable),
+    .test_enable (test_mode),
+    .gated_clk   (clk_stop)
+  );
+
+  // Load on a write, else count down at a walk end
+  // The gate enable alone selects the walk end, so the count has no hold path.
+  // stop_hit needs no feedback either: the gate stays closed from the expiry
+  // until the next write, because the count is 0.
+  always @(posedge clk_stop) begin
+    if (!rst_core_n) begin
+      stop_count <= 16'd0;
+      stop_hit <= 1'b0;
+    end else if (stop_write) begin
+      stop_count <= host_wdata[15:0];
+      stop_hit <= 1'b0;
+    end else begin
+      stop_count <= stop_count - 16'd1;
+      stop_hit <= stop_last;
     end
   end
 
@@ -308,7 +358,7 @@ module reg_port (
       read_value = {24'd0, num_res_q};
     end
     if (is_status) begin
-      read_value = {28'd0, bist_fail, bist_done, ready, busy};
+      read_value = {27'd0, stop_hit, bist_fail, bist_done, ready, busy};
     end
     if (is_occ_count) begin
       read_value = occ_count;
@@ -318,6 +368,9 @@ module reg_port (
     end
     if (is_err) begin
       read_value = {24'd0, err_q};
+    end
+    if (is_occ_stop) begin
+      read_value = {16'd0, stop_count};
     end
     if (is_bist_status) begin
       read_value = {24'd0, bist_rec_fail, bist_cfg_fail, bist_part_fail, bist_running, bist_done};

@@ -104,6 +104,7 @@ module vaduz_prs (
   wire         reg_pending;
   wire         sched_busy;
   wire         sched_ready;
+  wire         walk_end;
   wire [31:0]  occ_count;
   wire [7:0]   rec_ptr;
   wire [7:0]   err_set;
@@ -146,6 +147,7 @@ module vaduz_prs (
     .pending         (reg_pending),
     .busy            (sched_busy),
     .ready           (sched_ready),
+    .walk_end        (walk_end),
     .occ_count       (occ_count),
     .rec_ptr         (rec_ptr),
     .err_set         (err_set),
@@ -273,6 +275,7 @@ module vaduz_prs (
     .root_enable   (root_enable),
     .busy          (sched_busy),
     .ready         (sched_ready),
+    .walk_end      (walk_end),
     .occ_count     (occ_count),
     .rec_ptr       (rec_ptr),
     .err_set       (err_set)

@@ -5,7 +5,8 @@
 module vaduz_prs_tb;
 
   localparam int ANTENNAS = 4;
-  localparam int LANES = 6;
+  // The lanes of the partitions, as the design's build sets them
+  localparam int LANES = `VADUZ_LANES;
   localparam int MAX_LINES = 8192;
   localparam int MAX_SYMBOLS = 4096;
   localparam int MAX_WRITES = 2048;
@@ -214,6 +215,14 @@ module vaduz_prs_tb;
   int meet_count = 0;
   int meet_next = 0;
   longint meet_cycle = -1;
+  // A meeting that the block cannot reach, because an antenna would have to
+  // run further ahead than the partitions buffer, is dropped once no input
+  // beat has been taken for this many cycles while it waits.
+  localparam int MEET_WAIT = 1000;
+  longint meet_wait = -1;
+  longint tone_progress = -1;
+  int meet_held = 0;
+  int meet_dropped = 0;
   int meet_pass [MAX_MEETS];
   int meet_line [MAX_MEETS][ANTENNAS];
   int meet_beat [MAX_MEETS][ANTENNAS];
@@ -601,6 +610,7 @@ module vaduz_prs_tb;
     int serial;
     longint due;
     last_progress = core_cycles;
+    tone_progress = core_cycles;
     case (drive_mode[antenna])
       MODE_STREAM: begin
         line = drive_line[antenna];
@@ -1311,13 +1321,23 @@ module vaduz_prs_tb;
   endfunction
 
   // An antenna listed in the next meeting stops before its beat. Once every
-  // listed antenna waits there, each one goes after its own delay.
-  function automatic bit at_meeting(input int antenna);
-    int k;
-    k = meet_next;
+  // listed antenna waits there, each one goes after its own delay. An
+  // antenna that reaches its beat of a later meeting first waits there until
+  // the meetings before it have closed.
+  function automatic bit at_meeting_point(input int antenna, input int k);
     return meet_line[k][antenna] >= 0 && drive_mode[antenna] == MODE_STREAM && !beat_loaded[antenna]
            && drive_pass[antenna] == meet_pass[k] && drive_line[antenna] == meet_line[k][antenna]
            && drive_beat[antenna] == meet_beat[k][antenna];
+  endfunction
+
+  function automatic bit at_meeting(input int antenna);
+    return at_meeting_point(antenna, meet_next);
+  endfunction
+
+  function automatic bit at_later_meeting(input int antenna);
+    for (int k = meet_next + 1; k < meet_count; k++)
+      if (at_meeting_point(antenna, k)) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic bit meet_holds(input int antenna);
@@ -1326,14 +1346,29 @@ module vaduz_prs_tb;
     bit arrived;
     if (meet_next >= meet_count) return 1'b0;
     k = meet_next;
+    if (at_later_meeting(antenna)) return 1'b1;
 
     // Start the meeting
     if (meet_cycle < 0) begin
       arrived = 1'b1;
       for (int a = 0; a < ANTENNAS; a++)
         if (meet_line[k][a] >= 0 && !at_meeting(a)) arrived = 1'b0;
-      if (!arrived) return at_meeting(antenna);
+      if (!arrived) begin
+        for (int a = 0; a < ANTENNAS; a++)
+          if (at_meeting(a) && meet_wait < 0) meet_wait = core_cycles;
+        if (meet_wait >= 0 && tone_progress >= 0
+            && core_cycles > meet_wait + MEET_WAIT && core_cycles > tone_progress + MEET_WAIT) begin
+          $display("[%0t] meeting %0d dropped: not every antenna reached its beat in %0d cycles", $time, k, MEET_WAIT);
+          meet_dropped++;
+          meet_next++;
+          meet_wait = -1;
+          return 1'b0;
+        end
+        return at_meeting(antenna);
+      end
       meet_cycle = core_cycles;
+      meet_wait = -1;
+      meet_held++;
     end
 
     // Close it when the last antenna goes
@@ -1372,6 +1407,10 @@ module vaduz_prs_tb;
     meet_count = 0;
     meet_next = 0;
     meet_cycle = -1;
+    meet_wait = -1;
+    tone_progress = -1;
+    meet_held = 0;
+    meet_dropped = 0;
   endfunction
 
   // Antenna 0 waits before every other symbol while antenna 3, a symbol
@@ -1442,6 +1481,12 @@ module vaduz_prs_tb;
     end
     wait_core(resource_count == 0 ? 4000 : 300);
     check_results(case_ctrl);
+    if (meet_count > 0) begin
+      $display("[%0t] %0d of %0d meetings held, %0d dropped", $time, meet_held, meet_count, meet_dropped);
+      // At the delivered six lanes the partitions buffer enough for every
+      // meeting of the plan.
+      if (LANES == 6 && meet_held != meet_count) fail("a planned meeting was not held");
+    end
     if (resource_count > 0) report_resource_cycles(figure);
     check_error_clear();
     gap_percent = 0;

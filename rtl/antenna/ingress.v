@@ -31,6 +31,14 @@ module ingress #(
 );
 
     localparam SLOTS = LANES + 3;
+
+    // A beat brings up to four comb tones. From four lanes up, the tones held
+    // back after a group (at most LANES-1) and one beat's tones never make
+    // two groups. Below four lanes they can, so the packer holds up to LANES
+    // tones, a group left whole in the hold goes out in the next cycle, and a
+    // beat waits while its tones would not fit.
+    localparam SMALL = (LANES < 4);
+    localparam HOLD = SMALL ? LANES : LANES - 1;
     localparam [3:0] LANES4 = LANES;
 
     localparam [1:0] MODE_RUN = 2'd0;
@@ -114,14 +122,31 @@ module ingress #(
     wire [8:0] cur_beats = desc_head[14:6];
     wire       cur_odd = desc_head[15];
 
-    // Offer ready with room for two more beats
+    // Count the descriptors whose last beat has not been taken yet. A
+    // descriptor leaves its queue only when its symbol is framed, some cycles
+    // after that beat, so the queue alone would let ready stay up for beats
+    // that no descriptor covers.
+    reg  [1:0] open_desc;
+    wire       open_last = keep & tone_last;
+    wire [1:0] open_next = open_desc + {1'b0, desc_valid} - {1'b0, open_last};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            open_desc <= 2'd0;
+        end else begin
+            open_desc <= open_next;
+        end
+    end
+
+    // Offer ready with room for two more beats, while a descriptor covers
+    // the next beat
     wire [2:0] beat_load = beat_count + {2'b00, in_valid} + {2'b00, tone_ready};
 
     always @(posedge clk_core) begin
         if (!rst_n) begin
             tone_ready <= 1'b0;
         end else begin
-            tone_ready <= active & banks_ready & have_desc & (beat_load <= 3'd3);
+            tone_ready <= active & banks_ready & (open_next != 2'd0) & (beat_load <= 3'd3);
         end
     end
 
@@ -145,10 +170,12 @@ module ingress #(
     reg        flush_pend;
     wire [3:0] group_count;
 
-    wire [4:0] groups_staged = {3'd0, e_valid & e_end, e_valid & ~e_end} + {4'd0, flush_pend};
-    wire [4:0] groups_new = beat_final ? 5'd2 : 5'd1;
+    wire [3:0] fill_next;
+    wire       pack_room;
+    wire [4:0] groups_staged;
+    wire [4:0] groups_new;
     wire [4:0] groups_total = {1'b0, group_count} + groups_staged + groups_new;
-    wire       room = (groups_total <= 5'd8);
+    wire       room = (groups_total <= 5'd8) & pack_room;
 
     // Decide the next beat
     wire run_go = (mode == MODE_RUN) & have_desc & ~empty_symbol & beat_present & room;
@@ -286,7 +313,7 @@ module ingress #(
 
     // Pack tones into groups
     reg  [3:0]              fill;
-    reg  [32*(LANES-1)-1:0] hold;
+    reg  [32*HOLD-1:0]      hold;
 
     wire [2:0] n_in = e_valid ? e_count : 3'd0;
     wire [3:0] total = fill + {1'b0, n_in};
@@ -299,7 +326,7 @@ module ingress #(
             wire [31:0] held;
             wire [3:0]  take_in;
 
-            if (k < LANES - 1) begin : g_held
+            if (k < HOLD) begin : g_held
                 localparam [3:0] K4 = k;
                 assign held = (fill > K4) ? hold[32*k +: 32] : 32'd0;
             end else begin : g_no_held
@@ -307,7 +334,7 @@ module ingress #(
             end
 
             for (j = 0; j < 4; j = j + 1) begin : g_in
-                if ((k >= j) && (k - j <= LANES - 1)) begin : g_pick
+                if ((k >= j) && (k - j <= HOLD)) begin : g_pick
                     localparam [3:0] AT_FILL = k - j;
                     localparam [2:0] J3 = j;
                     assign take_in[j] = (fill == AT_FILL) & (n_in > J3);
@@ -328,24 +355,34 @@ module ingress #(
     wire closing = (e_valid & e_end) | flush_pend;
     wire emit = full | (closing & (total != 4'd0));
 
+    assign fill_next = full ? total - LANES4 : (closing ? 4'd0 : total);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             fill <= 4'd0;
             flush_pend <= 1'b0;
         end else begin
-            if (full) begin
-                fill <= total - LANES4;
-            end else if (closing) begin
-                fill <= 4'd0;
-            end else begin
-                fill <= total;
-            end
+            fill <= fill_next;
             flush_pend <= e_valid & e_end & full & (total != LANES4);
         end
     end
 
+    // Bound the groups that the staged tones and the next beat can make
     generate
-        for (k = 0; k < LANES - 1; k = k + 1) begin : g_hold
+        if (SMALL) begin : g_small
+            localparam [4:0] LIMIT = 2 * LANES;
+            assign pack_room = ({1'b0, fill_next} + {2'b00, tone_count}) <= LIMIT;
+            assign groups_staged = {4'd0, fill != 4'd0} + {3'd0, e_valid, 1'b0} + {4'd0, flush_pend};
+            assign groups_new = 5'd2;
+        end else begin : g_large
+            assign pack_room = 1'b1;
+            assign groups_staged = {3'd0, e_valid & e_end, e_valid & ~e_end} + {4'd0, flush_pend};
+            assign groups_new = beat_final ? 5'd2 : 5'd1;
+        end
+    endgenerate
+
+    generate
+        for (k = 0; k < HOLD; k = k + 1) begin : g_hold
             if (LANES + k < SLOTS) begin : g_carry
                 always @(posedge clk) begin
                     hold[32*k +: 32] <= full ? slot[32*(LANES+k) +: 32] : slot[32*k +: 32];

@@ -1,7 +1,13 @@
 // PRS antenna partition
 
+// The lanes, 3 to 6; the block is delivered at 6. A build may set another
+// value with the define VADUZ_LANES.
+`ifndef VADUZ_LANES
+`define VADUZ_LANES 6
+`endif
+
 module prs_antenna #(
-    parameter LANES = 6
+    parameter LANES = `VADUZ_LANES
 ) (
     input  wire                  clk_core,
     input  wire                  rst_core_n,

@@ -373,7 +373,12 @@ module occasion_sched #(
         end
       end
       S_SELECT: begin
-        if (~run | bist_running) begin
+        // The next resource waits until the grid before it has left every
+        // antenna, so that run, NUM_RES, the entry and ant_en are read after
+        // that readout.
+        if (retire != R_IDLE) begin
+          state_next = S_SELECT;
+        end else if (~run | bist_running) begin
           state_next = S_STOP;
         end else if (res_index >= res_limit) begin
           state_next = S_WALK_END;

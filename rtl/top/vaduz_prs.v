@@ -1,5 +1,11 @@
 // Vaduz-PRS top level
 
+// The lanes of each partition, 3 to 6; the block is delivered at 6. A build
+// may set another value with the define VADUZ_LANES.
+`ifndef VADUZ_LANES
+`define VADUZ_LANES 6
+`endif
+
 module vaduz_prs (
   input  wire          clk_core,
   input  wire          clk_reg,
@@ -56,7 +62,7 @@ module vaduz_prs (
   output wire [31:0]   reg_rdata
 );
 
-  localparam LANES = 6;
+  localparam LANES = `VADUZ_LANES;
 
   // Resets
   wire rst_core_sync_n;

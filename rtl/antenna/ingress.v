@@ -128,15 +128,20 @@ module ingress #(
     // that no descriptor covers.
     reg  [1:0] open_desc;
     wire       open_last = keep & tone_last;
-    wire [1:0] open_next = open_desc + {1'b0, desc_valid} - {1'b0, open_last};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             open_desc <= 2'd0;
-        end else begin
-            open_desc <= open_next;
+        end else if (desc_valid & ~open_last) begin
+            open_desc <= open_desc + 2'd1;
+        end else if (~desc_valid & open_last) begin
+            open_desc <= open_desc - 2'd1;
         end
     end
+
+    // Find the count's next value at zero. tone_last enters last, because the
+    // symbol buffer's port budget leaves it little time.
+    wire open_none = ~desc_valid & ((open_desc == 2'd0) | ((open_desc == 2'd1) & open_last));
 
     // Offer ready with room for two more beats, while a descriptor covers
     // the next beat
@@ -146,7 +151,7 @@ module ingress #(
         if (!rst_n) begin
             tone_ready <= 1'b0;
         end else begin
-            tone_ready <= active & banks_ready & (open_next != 2'd0) & (beat_load <= 3'd3);
+            tone_ready <= active & banks_ready & ~open_none & (beat_load <= 3'd3);
         end
     end
 

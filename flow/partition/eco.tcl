@@ -6,9 +6,10 @@ read_stage 5_route {ss ff} {func}
 source flow/partition/layers.tcl
 source flow/partition/route_layers.tcl
 set block [ord::get_db_block]
+set rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Time the routed wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_corner_timing 6_eco_before
 
 # Note each net's pins and each cell's place
@@ -18,55 +19,88 @@ proc net_pins {net} {
         list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
     }]]
 }
-set before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set before [$net getName] [net_pins $net]
+
+proc note_nets {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set pins [$net getName] [net_pins $net]
+    }
+    return $pins
+}
+
+# Reroute the nets that a repair changed
+# A net whose pins, cells or places differ loses its wires, so the router
+# draws it again on M2 to M6. The other nets keep theirs.
+proc reroute_changed {round before} {
+    detailed_placement
+    check_placement -verbose
+    set touched 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr touched
+    }
+    puts "6_eco: round $round rerouted nets $touched"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $::reports/6_eco_drc.rpt -verbose 1
+    filler_placement FILLER*
+    global_connect
+}
+
+proc worst_slacks {} {
+    set setup 1e9
+    set hold 1e9
+    foreach scene [lmap scene [get_scenes] {get_name $scene}] {
+        set setup [expr {min($setup, [sta::worst_slack -max -scene $scene])}]
+        set hold [expr {min($hold, [sta::worst_slack -min -scene $scene])}]
+    }
+    return [list $setup $hold]
 }
 
 # Repair setup and hold on the extracted wires
 # Only ends that miss are repaired. The clock tree stage keeps a 10 ps hold
 # margin on estimates, and a margin here put 150 to 600 hold buffers on the
 # port paths, est_ready among them, and cost 16 ps of setup. Hold cells keep
-# 15 ps of setup slack on the paths that they delay: without it, those on the
-# BIST input bc_bist_data left that path at -5.5 ps once routed.
+# 25 ps of setup slack on the paths that they delay, because their wires are
+# only estimated here. Routed, the hold cells on the BIST input bc_bist_data
+# lost more than 15 ps, and those on the step input bc_step_cos 20 ps.
+set before [note_nets]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -setup_margin 15
+repair_timing -hold -setup_margin 25
 read_constraints {ss ff}
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_timing -hold -setup_margin 15
-detailed_placement
-check_placement -verbose
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+repair_timing -hold -setup_margin 25
+reroute_changed 1 $before
 
-# Free the wires of the nets that changed
-# A net whose pins, cells or places differ loses its wires, so the router
-# draws it again. The other nets keep theirs.
-set touched 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr touched
+# Repair again on the routed wires
+# The new cells' wires were estimates in the first round, and a port path can
+# still miss by a few picoseconds once they are routed. The second round
+# sees every wire but the new cells' own, so a smaller setup margin serves.
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+lassign [worst_slacks] setup hold
+puts [format "6_eco: round 1 setup WNS %.1f hold WNS %.1f" $setup $hold]
+if {$setup < 0.0 || $hold < 0.0} {
+    set before [note_nets]
+    remove_fillers
+    global_route -start_incremental
+    if {$setup < 0.0} { repair_timing -setup -skip_pin_swap }
+    repair_timing -hold -setup_margin 5
+    reroute_changed 2 $before
 }
-puts "6_eco: rerouted nets $touched"
-global_route -end_incremental
 
-# Route the changed nets on M2 to M6
-set drc $reports/6_eco_drc.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $drc -verbose 1
-
-# Check antennas and fill the rows
+# Check antennas
 check_antennas -report_file $reports/6_eco_antenna.rpt
 puts "6_eco: [ant::antenna_violation_count] antenna violations"
-filler_placement FILLER*
-global_connect
 
 # Count the router's violations
 set violations 0
+set drc $reports/6_eco_drc.rpt
 if {[file exists $drc]} {
     set file [open $drc]
     set violations [regexp -all {violation type} [read $file]]
@@ -80,7 +114,7 @@ write_stage 6_eco
 write_verilog $build/6_eco.v
 
 # Report on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 foreach corner {ss ff} { report_clock_tree 6_eco $corner }
 report_corner_timing 6_eco
 report_stage_timing 6_eco

@@ -260,5 +260,15 @@ signoff:
 release:
 	signoff run signoff/vaduz_prs.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)_release/vaduz_prs
 
+# Bench at three lanes
+# The block is delivered at six lanes, and the design is written for three to
+# six. Below four lanes one beat's comb tones and the tones held back can fill
+# two groups, so every bench run is repeated at three lanes.
+BENCH_LANES ?= 3
+.PHONY: bench-lanes
+bench-lanes:
+	python3 scripts/bench_runs.py --command '$(BENCH_SIM)' --define $(BENCH_DEFINE)VADUZ_LANES=$(BENCH_LANES) \
+	  --out $(BUILD)/bench_lanes$(BENCH_LANES) --jobs 4
+
 clean:
 	rm -rf $(BUILD)/prs_antenna $(BUILD)/vaduz_prs $(BUILD)/macros

@@ -2,9 +2,9 @@
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-sram-libs ci-sources ci-flow ci-early ci-routed ci-equiv
+.PHONY: ci ci-model ci-sram-libs ci-sources ci-lanes ci-flow ci-early ci-routed ci-equiv
 
-ci: ci-model ci-sram-libs ci-sources ci-flow ci-early ci-routed ci-equiv
+ci: ci-model ci-sram-libs ci-sources ci-lanes ci-flow ci-early ci-routed ci-equiv
 	@echo "ci: all steps passed"
 
 # Check the reference model and that the committed cases are current
@@ -41,6 +41,9 @@ ci-sources: sram-libs
 	signoff lock
 	signoff run signoff/prs_antenna.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/signoff_prs_antenna
 	signoff run signoff/vaduz_prs.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/signoff_vaduz_prs
+
+# Run every bench run at three lanes
+ci-lanes: bench-lanes
 
 # Run the flow at full size as far as it goes, with the floorplan check
 ci-flow: flow

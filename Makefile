@@ -184,6 +184,7 @@ $(PART)/eco.key: $(PART)/5_route.odb FORCE
 $(PART)/6_eco.odb: $(PART)/eco.key
 	$(call run_stage,6_eco,flow/partition/eco.tcl)
 	@grep -hE "^6_eco" $(PART)/6_eco.log
+	python3 scripts/stage_violations.py $(PART)/6_eco.log --stage 6_eco --level prs_antenna
 	@echo "image: prs_antenna final layout"
 	$(call layout_image,6_eco)
 

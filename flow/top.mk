@@ -62,6 +62,7 @@ $(TOP)/eco.key: $(TOP)/6_route.odb $(TOP_VIEWS) FORCE
 	$(call update_key,$@,$(TOP)/6_route.def $(TOP_VIEWS) constraints/vaduz_prs/*.sdc /opt/signoff/sdc.tcl $(call top_scripts,eco),$(TOP_VARS))
 $(TOP)/7_eco.odb: $(TOP)/eco.key
 	$(call run_top_stage,7_eco,flow/top/eco.tcl)
+	python3 scripts/stage_violations.py $(TOP)/7_eco.log --stage 7_eco --level vaduz_prs
 
 # The ECO stage writes the final layout and netlist
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/7_eco.odb

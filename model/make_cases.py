@@ -200,8 +200,41 @@ def stop():
     return Case("stop", table, 0xF, 0x1F83D9AB, occasions=6, stop=3)
 
 
+def restart_resource():
+    return Resource(comb=2, re_offset=1, nprb=4, nsym=2, nrep=2,
+                    cinit=0x0135ACE7, m0=9, theta0=0x2B1F0C,
+                    alpha=0x00F1E2, beta=0x1C0000)
+
+
+def restart():
+    # One resource of six-beat symbols, run again after an occasion stop.
+    return Case("restart", [restart_resource()], 0xF, 0x7137449A)
+
+
+def handover_table(cinit, m0, theta0, alpha, beta):
+    return [
+        restart_resource(),
+        Resource(comb=4, re_offset=2, nprb=6, nsym=3, nrep=1, cinit=cinit,
+                 m0=m0, theta0=theta0, alpha=alpha, beta=beta),
+    ]
+
+
+def handover():
+    # Two resources whose handover the testbench delays by holding the
+    # first grid at the outputs.
+    table = handover_table(0x06D7E5F4, 71, 0x6E0D3A, 0x0042F1, 0x0A0B0C)
+    return Case("handover", table, 0xF, 0x7137449A)
+
+
+def rewrite():
+    # The handover table with new words 1 to 5 in resource 1, written
+    # while the first grid is held.
+    table = handover_table(0x5B9C0D1E, 1203, 0xC17A22, 0xFF9D07, 0x3E0F00)
+    return Case("rewrite", table, 0xF, 0x7137449A)
+
+
 CASES = [workload, partial, idle, small, combs, stalls, framing, muted,
-         saturation, stop]
+         saturation, stop, restart, handover, rewrite]
 
 
 # Checks of a case's purpose

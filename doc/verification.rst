@@ -45,7 +45,7 @@ Testbench runs
 --------------
 
 Each run prints its progress and ends with ``BENCH PASS`` or
-``BENCH FAIL``. The sign-off command repeats the twelve runs below on the
+``BENCH FAIL``. The sign-off command repeats the thirteen runs below on the
 RTL, on the netlists and for every mutant, so they must stay within 40
 seconds together. On the RTL they take under 3 seconds, and all of them pass
 in the two-state and in the four-state simulator.
@@ -95,6 +95,14 @@ in the two-state and in the four-state simulator.
        sat out an occasion, and register access and each reset alone in
        scan test mode with ``scan_en`` at 0, one register reset with the
        read's request still held.
+   * - ``+test=handover``
+     - The handover from one resource to the next. No beat may be taken
+       after an occasion stop, nor after ``run`` is cleared in the last
+       symbol of a resource. While the first grid waits at the outputs,
+       ``run`` is cleared, resource 1's entry rewritten, ``ant_en``
+       narrowed or ``NUM_RES`` lowered, and each change must act on
+       resource 1. Every run also checks that no beat of a resource is
+       taken while an earlier grid is still due.
    * - ``+test=bist``
      - March C- on a clean design, ``CFG`` and ``REC`` access during BIST,
        and traffic after BIST. BIST is then started behind grids that wait

@@ -241,6 +241,12 @@ module vaduz_prs_tb;
   longint grids_checked = 0;
   longint beats_checked = 0;
 
+  // Grids delivered, by antenna and resource
+  bit grid_out [ANTENNAS][MAX_SERIALS];
+
+  // Stimulus lines from which no beat may be taken, by antenna and pass
+  int bar_line [ANTENNAS][MAX_PASSES];
+
   // Resource timing
   longint first_in [MAX_SERIALS];
   longint last_out [MAX_SERIALS];
@@ -604,6 +610,36 @@ module vaduz_prs_tb;
     beat_loaded[antenna] = 1'b1;
   endfunction
 
+  function automatic bit barred(input int antenna, input int pass, input int line);
+    return pass < MAX_PASSES && bar_line[antenna][pass] >= 0 && line >= bar_line[antenna][pass];
+  endfunction
+
+  function automatic void clear_bars();
+    for (int a = 0; a < ANTENNAS; a++)
+      for (int p = 0; p < MAX_PASSES; p++) bar_line[a][p] = -1;
+  endfunction
+
+  // An antenna owes a resource's grid when its plan sends the whole resource.
+  function automatic bit grid_expected(input int antenna, input int serial);
+    int pass;
+    int resource;
+    pass = serial / resource_count;
+    resource = serial % resource_count;
+    return pass < MAX_PASSES && plan[antenna][pass] && !barred(antenna, pass, resource_last_line[resource]);
+  endfunction
+
+  // A resource starts only after every antenna's grid of the resources
+  // before it has left, and its first beat needs the resource to have started.
+  function automatic void check_handover(input int antenna, input int serial);
+    for (int earlier = 0; earlier < serial; earlier++)
+      for (int a = 0; a < ANTENNAS; a++)
+        if (grid_expected(a, earlier) && !grid_out[a][earlier]) begin
+          fail($sformatf("tone%0d took the first beat of resource %0d while est%0d still owes the grid of resource %0d",
+                         antenna, serial, a, earlier));
+          return;
+        end
+  endfunction
+
   function automatic void take_beat(input int antenna);
     int line;
     int resource;
@@ -614,9 +650,13 @@ module vaduz_prs_tb;
     case (drive_mode[antenna])
       MODE_STREAM: begin
         line = drive_line[antenna];
+        if (barred(antenna, drive_pass[antenna], line))
+          fail($sformatf("tone%0d took beat %0d of stim.hex line %0d in pass %0d, which no running resource covers",
+                         antenna, drive_beat[antenna], line + 1, drive_pass[antenna]));
         if (drive_beat[antenna] == 0 && stim_mem[line][25]) begin
           resource = line_resource[line];
           serial = drive_pass[antenna] * resource_count + resource;
+          check_handover(antenna, serial);
           due = stream_taken[antenna]
               + (line_offset[resource_last_line[resource]] - line_offset[line])
               + ((line_beats[resource_last_line[resource]] < resource_beats(serial_base + serial))
@@ -687,6 +727,7 @@ module vaduz_prs_tb;
           pending_head[antenna]++;
           grids_checked++;
           last_out[serial] = core_cycles;
+          grid_out[antenna][serial] = 1'b1;
         end
       end
     end
@@ -1037,6 +1078,7 @@ module vaduz_prs_tb;
     for (int k = 0; k < MAX_SERIALS; k++) begin
       first_in[k] = -1;
       last_out[k] = -1;
+      for (int a = 0; a < ANTENNAS; a++) grid_out[a][k] = 1'b0;
     end
   endfunction
 
@@ -1160,6 +1202,7 @@ module vaduz_prs_tb;
       else expected_record[expected_records++] = record_for(k);
     end
     resources_fed += pass_count * resource_count;
+    clear_bars();
     for (int a = 0; a < ANTENNAS; a++) begin
       gap_left[a] = 0;
       drop_left[a] = 0;
@@ -2335,8 +2378,7 @@ module vaduz_prs_tb;
     wait_core(300);
   endtask
 
-  // The ingress takes the first beats of a pass before the walk ahead of it
-  // ends, so wait for the earlier grids to leave and the walk to end.
+  // Wait for the first beat of the pass, the earlier grids and the walk end
   task automatic wait_walk(input int pass);
     bit out;
     wait_held(pass);
@@ -2611,6 +2653,242 @@ module vaduz_prs_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Resource handover
+
+  function automatic void expect_record(input int resource, input int occasion);
+    logic [63:0] record;
+    record = rec_mem[resource];
+    record[23:8] = 16'(occasion);
+    expected_record[expected_records++] = record;
+  endfunction
+
+  // The symbol buffer starts the given pass on every antenna that sends one.
+  function automatic void rewind_drivers(input int pass);
+    for (int a = 0; a < ANTENNAS; a++)
+      if (drive_mode[a] == MODE_STREAM) start_pass(a, pass);
+  endfunction
+
+  function automatic bit intake_settled();
+    for (int a = 0; a < ANTENNAS; a++) begin
+      if (drive_mode[a] == MODE_TAIL) return 1'b0;
+      if (drive_mode[a] == MODE_STREAM && !barred(a, drive_pass[a], drive_line[a])) return 1'b0;
+      if (pending_head[a] != pending_tail[a]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Every antenna has sent what its bars allow and every grid due has left.
+  task automatic wait_settled();
+    longint start;
+    start = core_cycles;
+    while (!intake_settled() && !stalled) @(posedge clk_core);
+    traffic_on = 1'b0;
+    $display("[%0t] intake settled after %0d cycles: %0d grids, %0d beats checked",
+             $time, core_cycles - start, grids_checked, beats_checked);
+  endtask
+
+  task automatic wait_grids_offered();
+    int waited;
+    bit offered;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      offered = 1'b1;
+      for (int a = 0; a < ANTENNAS; a++)
+        if (plan[a] != '0 && est_valid[a] !== 1'b1) offered = 1'b0;
+    end while (!offered && waited < 4000);
+    if (!offered) fail("the first grid was not offered on every antenna");
+  endtask
+
+  task automatic wait_grids_out(input int serials);
+    bit out;
+    do begin
+      @(posedge clk_core);
+      out = 1'b1;
+      for (int k = 0; k < serials; k++)
+        for (int a = 0; a < ANTENNAS; a++)
+          if (grid_expected(a, k) && !grid_out[a][k]) out = 1'b0;
+    end while (!out && !stalled);
+  endtask
+
+  task automatic start_handover_case(input string name, output bit ok);
+    core_reset_pulse(24);
+    wait_sweep_ready();
+    load_case(name, ok);
+    if (!ok) return;
+    clear_meetings();
+    plan_stop_passes(case_ctrl[7:4]);
+  endtask
+
+  // The occasion stop ends the walk after the resource's last symbol, and
+  // the symbol buffer offers the next occasion's first symbol in the next
+  // cycle. No beat may be taken before CTRL restarts the scheduler.
+  task automatic test_restart_after_stop();
+    bit ok;
+    logic [31:0] status;
+    int polls;
+    $display("[%0t] occasion stop with the next occasion offered at once", $time);
+    start_handover_case("restart", ok);
+    if (!ok) return;
+
+    // Run one walk with a count of 1
+    traffic_begin(2);
+    for (int a = 0; a < ANTENNAS; a++) bar_line[a][1] = 0;
+    for (int i = 0; i < regs_count - 1; i++) reg_write(regs_mem[i][47:32], regs_mem[i][31:0]);
+    reg_write(ADDR_OCC_STOP, 32'd1);
+    reg_write(ADDR_CTRL, case_ctrl);
+
+    // Wait for the grid and the stop
+    wait_grids_out(1);
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[4] !== 1'b1 && polls < 20);
+    if (status[4] !== 1'b1) fail($sformatf("STATUS %h after the count of 1 expired, expected stop_hit", status));
+    reg_expect(ADDR_CTRL, case_ctrl & ~32'd1, 32'hFFFF_FFFF, "CTRL after the occasion stop");
+    reg_expect(ADDR_OCC_COUNT, 32'd1, 32'hFFFF_FFFF, "OCC_COUNT after the occasion stop");
+    wait_core(200);
+    $display("[%0t] stopped with %0d beats taken on tone0, restarting", $time, stream_taken[0]);
+
+    // Restart and run the next occasion
+    for (int a = 0; a < ANTENNAS; a++) bar_line[a][1] = -1;
+    reg_write(ADDR_CTRL, case_ctrl);
+    wait_traffic();
+    wait_core(300);
+    check_records();
+  endtask
+
+  // Run is cleared while the last symbol of resource 0 is held halfway, and
+  // resource 1 is offered right after it. Resource 1 never runs in that walk.
+  task automatic test_run_cleared_in_last_symbol();
+    bit ok;
+    int last;
+    $display("[%0t] run cleared in the last symbol of a resource", $time);
+    start_handover_case("handover", ok);
+    if (!ok) return;
+    last = resource_last_line[0];
+
+    // Hold every antenna inside the last symbol
+    traffic_begin(2);
+    expected_records = 0;
+    add_meeting(0);
+    for (int a = 0; a < ANTENNAS; a++) begin
+      meet_at(a, last, 2, 400);
+      bar_line[a][0] = last + 1;
+      bar_line[a][1] = 0;
+    end
+    apply_case_registers(case_ctrl);
+    while (meet_cycle < 0 && meet_next == 0 && !stalled) @(posedge clk_core);
+
+    // Clear run before the symbol goes on
+    reg_write(ADDR_CTRL, case_ctrl & ~32'd1);
+    if (meet_next != 0) fail("the last symbol went on before run was cleared");
+    $display("[%0t] run cleared with beat 2 of stim.hex line %0d held", $time, last + 1);
+    wait_settled();
+    wait_core(400);
+    expect_record(0, 0);
+    reg_expect(ADDR_REC_PTR, 32'd1, 32'hFFFF_FFFF, "REC_PTR after run was cleared");
+    reg_expect(ADDR_OCC_COUNT, 32'd0, 32'hFFFF_FFFF, "OCC_COUNT after run was cleared");
+    reg_expect(ADDR_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS after run was cleared");
+
+    // Restart the same occasion from resource 0
+    rewind_drivers(1);
+    wait_core(100);
+    for (int a = 0; a < ANTENNAS; a++) bar_line[a][1] = -1;
+    traffic_on = 1'b1;
+    reg_write(ADDR_CTRL, case_ctrl);
+    wait_traffic();
+    wait_core(300);
+    expect_record(0, 0);
+    expect_record(1, 0);
+    check_records();
+    clear_meetings();
+  endtask
+
+  // Every grid of resource 0 waits at the outputs while the host changes
+  // what resource 1 would read: 0 clears run, 1 rewrites words 1 to 5 of
+  // resource 1, 2 narrows ant_en to 0x3, 3 writes NUM_RES 1.
+  task automatic test_held_grid(input int change);
+    string names [4] = '{"run cleared", "resource 1 rewritten", "ant_en 0x3", "NUM_RES 1"};
+    bit ok;
+    logic [31:0] old_words [6];
+    int cut;
+    $display("[%0t] first grid held, %s", $time, names[change]);
+
+    // Keep the words that resource 1 starts with
+    if (change == 1) begin
+      start_handover_case("handover", ok);
+      if (!ok) return;
+      for (int w = 1; w <= 5; w++) old_words[w] = table_word[1][w];
+      load_case("rewrite", ok);
+    end else begin
+      start_handover_case("handover", ok);
+    end
+    if (!ok) return;
+    cut = resource_last_line[0] + 1;
+
+    // Start with every grid held
+    traffic_begin(change == 3 ? 2 : 1);
+    expected_records = 0;
+    for (int a = 0; a < ANTENNAS; a++)
+      if (change == 0 || change == 3 || (change == 2 && a >= 2)) bar_line[a][0] = cut;
+    ready_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int i = 0; i < regs_count - 1; i++) begin
+      logic [15:0] address;
+      logic [31:0] data;
+      address = regs_mem[i][47:32];
+      data = regs_mem[i][31:0];
+      if (change == 1 && address >= cfg_address(1, 1) && address <= cfg_address(1, 5))
+        data = old_words[(address - cfg_address(1, 0)) >> 2];
+      reg_write(address, data);
+    end
+    reg_write(ADDR_CTRL, case_ctrl);
+    wait_grids_offered();
+    wait_core(20);
+
+    // Change the next resource's settings under the hold
+    case (change)
+      0: reg_write(ADDR_CTRL, case_ctrl & ~32'd1);
+      1: for (int w = 1; w <= 5; w++) reg_write(cfg_address(1, w), table_word[1][w]);
+      2: reg_write(ADDR_CTRL, {case_ctrl[31:8], 4'b0011, case_ctrl[3:0]});
+      default: begin
+        reg_write(ADDR_NUM_RES, 32'd1);
+        // The symbol buffer follows NUM_RES and offers the next occasion.
+        stim_count = cut;
+        rewind_drivers(1);
+      end
+    endcase
+    wait_core(300);
+    $display("[%0t] grids released", $time);
+    ready_hold_until = 0;
+
+    // Check what ran
+    wait_settled();
+    wait_core(300);
+    expect_record(0, 0);
+    case (change)
+      0: begin
+        reg_expect(ADDR_OCC_COUNT, 32'd0, 32'hFFFF_FFFF, "OCC_COUNT with resource 1 never run");
+        reg_expect(ADDR_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS with resource 1 never run");
+      end
+      3: begin
+        expect_record(0, 1);
+        reg_expect(ADDR_OCC_COUNT, 32'd2, 32'hFFFF_FFFF, "OCC_COUNT after two walks of resource 0");
+      end
+      default: expect_record(1, 0);
+    endcase
+    check_records();
+  endtask
+
+  task automatic test_handover();
+    test_restart_after_stop();
+    test_run_cleared_in_last_symbol();
+    for (int change = 0; change < 4; change++) test_held_grid(change);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
 
   task automatic run_tests();
@@ -2642,6 +2920,10 @@ module vaduz_prs_tb;
     if (test_selected("stop")) begin
       selected = 1'b1;
       test_occ_stop();
+    end
+    if (test_selected("handover")) begin
+      selected = 1'b1;
+      test_handover();
     end
     foreach (case_names[i]) begin
       if (!test_selected(case_names[i])) continue;
@@ -2683,6 +2965,7 @@ module vaduz_prs_tb;
       grid_count[a] = 0;
     end
     clear_grids();
+    clear_bars();
 
     $timeformat(-9, 3, " ns", 0);
 

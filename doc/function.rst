@@ -8,7 +8,9 @@ Each partition takes one antenna's tones, processes them in its lanes and
 accumulates them in its own banks. The behaviour at the ports is fixed by
 the interface and partition pages. This page shows how the units produce
 it. ``LANES`` is 6 here, and the design is written for any value from 3 to
-6 so that the size can be set after the first synthesis.
+6 so that the size can be set after the first synthesis. The define
+``VADUZ_LANES`` sets it for both levels and the testbench (6 when it is
+not given), and ``make bench-lanes`` runs every bench run at 3.
 
 Top level
 ---------
@@ -96,7 +98,12 @@ symbols longer than about 16 steps.
 
 The ingress of each partition stores the incoming beats in its FIFO, keeps
 only the tones on the symbol's comb offset and packs them into groups of
-``LANES``. It pulses ``st_credit`` for every group it holds. The final group
+``LANES``. It offers ``tone_ready`` only while a descriptor that it holds
+covers the next beat, that is, while the final beat of some descriptor's
+symbol is still to come. Below four lanes one beat's tones and the tones
+held back can fill two groups, so the gearbox then holds a whole group and
+a beat waits while its tones would not fit. It pulses ``st_credit`` for
+every group it holds. The final group
 of a symbol is closed at the end of the symbol and padded, and it earns a
 credit too. The scheduler issues a step only when every enabled partition
 holds a credit, and the broadcast reaches all partitions a fixed number of
@@ -133,6 +140,11 @@ writes of zero in the cycle in which beat ``n+3`` is read, and the last
 three beats are cleared after the final read. Because the clear is tied to
 a later read and not to a fixed delay, a stall cannot move a clear onto the
 cycle of a read of the same word.
+
+The scheduler starts the next resource only after the readout has ended on
+every enabled antenna and the record is written. Until then it reads neither
+``run``, ``NUM_RES``, ``ant_en`` nor the next entry, so a change of these
+during a readout acts on the next resource as the interface page states.
 
 Zero sweep
 ----------

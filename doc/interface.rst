@@ -21,7 +21,8 @@ Clocks and resets
        timed on its rising edge.
    * - ``clk_reg``
      - in
-     - Register-port clock, 5 ns, asynchronous to ``clk_core``.
+     - Register-port clock, 5 ns, asynchronous to ``clk_core``. It may
+       stop while no transfer is in progress.
    * - ``rst_core_n``
      - in
      - Core reset. Asserted asynchronously, released through a
@@ -88,7 +89,7 @@ Tone inputs (west edge)
        the low half and Q in the high half.
    * - ``toneN_valid``
      - in
-     - A beat is offered.
+     - A beat is offered. It may fall before the beat is taken.
    * - ``toneN_last``
      - in
      - Final beat of a symbol.
@@ -114,7 +115,8 @@ Framing. A symbol ends at ``toneN_last``. A symbol that ends before
 ``ceil(12*nprb/8)`` beats is padded with zero tones and sets the short
 flag. Beats past ``ceil(12*nprb/8)`` are discarded up to and including the
 next ``toneN_last`` and set the long flag. The flags go to the resource's
-record and to the ``ERR`` register.
+record and to the ``ERR`` register, to ``ERR`` as soon as the symbol is
+framed, before the record is written.
 
 Estimate outputs (east edge)
 ----------------------------
@@ -180,7 +182,9 @@ with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises
 ``reg_ack`` once the access is done, and keeps it and ``reg_rdata`` until
 ``reg_req`` falls. It then drops ``reg_ack``, and the host may raise the
 next request once ``reg_ack`` is 0. Each request is performed exactly once.
-A transfer takes about 8 ``clk_reg`` cycles. An access may be raised in the
+A transfer takes about 8 ``clk_reg`` cycles, and at most 9 from ``reg_req``
+rising to ``reg_ack`` rising and from ``reg_req`` falling to ``reg_ack``
+falling, outside resets. An access may be raised in the
 first ``clk_reg`` cycle after ``rst_reg_n`` rises; it is held until the
 logic behind the port has left reset.
 
@@ -214,7 +218,9 @@ Every register returns to 0 on a core reset, except ``ID``. Entries marked
    * - ``0x000C``
      - ``STATUS``
      - RO
-     - [0] ``busy`` (a resource in progress), [1] ``ready`` (bank sweep
+     - [0] ``busy`` (a resource in progress, from its start to its
+       record, and 0 while the scheduler checks the next entry), [1]
+       ``ready`` (bank sweep
        done), [2] ``bist_done``, [3] ``bist_fail``, [4] ``stop_hit``
        (1.1, the occasion stop has cleared ``run``)
    * - ``0x0010``
@@ -229,7 +235,8 @@ Every register returns to 0 on a core reset, except ``ID``. Entries marked
      - ``ERR``
      - RW1C
      - [3:0] short symbol, [7:4] long symbol, one bit per antenna; sticky,
-       a 1 written clears the bit
+       a 1 written clears the bit unless the same bit is set in that
+       cycle, which leaves it set
    * - ``0x001C``
      - ``OCC_STOP``
      - RW
@@ -243,7 +250,8 @@ Every register returns to 0 on a core reset, except ``ID``. Entries marked
    * - ``0x0024``
      - ``BIST_STATUS``
      - RO
-     - [0] done, [1] running, [5:2] partition fail, [6] ``cfg_ram`` fail,
+     - [0] done, [1] running, [5:2] partition fail (bit 2+N for
+       ``u_antN``), [6] ``cfg_ram`` fail,
        [7] ``rec_ram`` fail
    * - ``0x0028`` + 4N
      - ``BIST_BANKN``
@@ -263,7 +271,8 @@ Resource table
 
 Each of the 128 resources holds eight words in two ``cfg_ram`` entries
 (words 0 to 3 in entry ``2i``, words 4 to 7 in entry ``2i+1``). The table
-is not cleared by reset.
+is not cleared by reset. Every word is stored and read back whole, bits
+outside the fields included.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +335,8 @@ is not cleared by reset.
      - stored and read back, unused
 
 A field outside its range gives an undefined grid but never hangs the
-block. A write to a resource takes effect the next time the scheduler
+block. The scheduler counts an ``nsym`` or ``nrep`` of 0 as 1, and the
+symbol buffer sends the symbols that this gives. A write to a resource takes effect the next time the scheduler
 starts that resource: the scheduler copies the entry when the resource
 starts. Writes and scheduler reads of ``cfg_ram`` may meet in any order;
 each word read by the scheduler is either wholly old or wholly new.
@@ -335,8 +345,8 @@ Records
 ~~~~~~~
 
 One record is written to ``rec_ram`` at ``REC_PTR`` when a resource's
-grid has left every enabled antenna, and ``REC_PTR`` then advances, modulo
-256. A register read of a record that is being written returns either the
+grid has left every enabled antenna, within 5 ``clk_core`` cycles of the
+last estimate beat, and ``REC_PTR`` then advances, modulo 256. A register read of a record that is being written returns either the
 old or the new record.
 
 .. list-table::
@@ -369,6 +379,8 @@ While ``run`` is 1, the scheduler walks resources 0 to ``NUM_RES-1`` once
 per occasion, and then starts the next occasion. A resource is run when
 ``enable`` is 1 and its ``mute`` bit for the occasion is 0; others are
 skipped and give no record. ``OCC_COUNT`` advances when a walk ends. A
+walk ends once its last record has been written and its last entry
+checked. A
 walk over no runnable resource still counts as an occasion. Clearing
 ``run`` stops the scheduler after the resource in progress. Changes to
 ``ant_en`` and ``NUM_RES`` take effect at the next resource. Setting
@@ -491,7 +503,7 @@ Throughput
 
 With ``estN_ready`` held at 1 and input offered on every cycle, a symbol
 takes at most ``max(ceil(12*nprb/8), ceil(12*nprb/(K*LANES)))`` cycles plus
-a few cycles between symbols, and a resource of S symbols and R
+at most 11 cycles between symbols, and a resource of S symbols and R
 repetitions takes at most ``(S*R + 1)*2592/LANES`` cycles from its first
 input beat to its last output beat. The full-load workload (comb 2, 216
 PRBs, S = 2, R = 4) therefore takes at most 3,888 cycles a resource.

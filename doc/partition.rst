@@ -24,7 +24,8 @@ Ports
    * - ``rst_core_n``
      - in
      - Synchronous reset, already synchronized at the top. Pipelined
-       inside to every flop.
+       inside to every flop. Outside scan test the top holds it low for
+       at least 18 cycles.
    * - ``test_mode``, ``mbist_en``, ``scan_en``
      - in
      - As at the top.
@@ -33,7 +34,9 @@ Ports
      - Eight scan chains.
    * - ``bc_active``
      - in
-     - The antenna is enabled. Changes only between resources.
+     - The antenna is enabled. Changes only between resources. The top
+       sends ``bc_desc_valid``, ``bc_step_valid`` and ``bc_rd_valid`` only
+       while ``bc_active`` is 1, and not in the cycle in which it rises.
    * - ``bc_desc_valid``
      - in
      - Pulse: one symbol descriptor for the ingress.
@@ -94,7 +97,8 @@ Ports
      - Pulse: the final beat of the grid has been taken at ``est_*``.
    * - ``st_ready``
      - out
-     - The partition is out of reset and its banks are zero.
+     - The partition is out of reset and its banks are zero. It rises at
+       most 131 cycles after ``rst_core_n`` rises.
    * - ``st_idle``
      - out
      - Ingress, lanes, banks and egress hold nothing.
@@ -107,8 +111,9 @@ Protocol
 
 The top sends each symbol's descriptor before its steps. An ingress holds
 at most two descriptors; the top counts them and frees one at each
-``st_sym_done``. While it has no descriptor, the ingress holds
-``tone_ready`` at 0.
+``st_sym_done``. The ingress holds ``tone_ready`` at 0 unless one of its
+descriptors covers the next beat, so it takes no beat after the final beat
+of its last descriptor's symbol.
 
 The top counts ``st_credit`` pulses and issues a step only when every
 enabled antenna holds a credit. A symbol has ``ceil(12*nprb/(K*LANES))``

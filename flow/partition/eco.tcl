@@ -61,20 +61,50 @@ proc worst_slacks {} {
     return [list $setup $hold]
 }
 
-# Repair setup and hold on the extracted wires
-# Only ends that miss are repaired. The clock tree stage keeps a 10 ps hold
+# Size the port buffers to their loads
+# Port buffers are dont_touch, so repair cannot size them. The BIST enable's
+# BUFx2 drove five pins across the bank row, 36.6 fF, at 0.355 ns in the
+# sign-off run, over the 0.32 ns limit. The other port buffers drive 8 fF or
+# less.
+set before [note_nets]
+set sized 0
+foreach inst [$block getInsts] {
+    if {![string match port_* [$inst getName]] || ![$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set name [string map {\[ \\[ \] \\]} [[$iterm getNet] getName]]
+        with_output_to_variable text [list report_net -digits 2 $name]
+        if {![regexp {Total capacitance:\s*([0-9.]+)} $text -> load] || $load <= 20.0} continue
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+        $inst setDoNotTouch 1
+        puts "6_eco: port buffer [$inst getName] drives [format %.1f $load] fF, now BUFx6f"
+        incr sized
+    }
+}
+puts "6_eco: port buffers sized $sized"
+
+# Repair setup, slew and hold on the extracted wires
+# Every mode holds scan_en, test_mode and mbist_en constant, so no mode times
+# their buffer trees, and repair sees no slew there. The functional mode drops
+# those constants for the slew repair. In the sign-off run an INVx1 of the
+# scan enable's tree drove nine inverters at 0.335 ns. Only timing ends that
+# miss are repaired. The clock tree stage keeps a 10 ps hold
 # margin on estimates, and a margin here put 150 to 600 hold buffers on the
 # port paths, est_ready among them, and cost 16 ps of setup. Hold cells keep
 # 25 ps of setup slack on the paths that they delay, because their wires are
 # only estimated here. Routed, the hold cells on the BIST input bc_bist_data
 # lost more than 15 ps, and those on the step input bc_step_cos 20 ps.
-set before [note_nets]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -setup_margin 25
 read_constraints {ss ff}
 extract_parasitics -for_timing -ext_model_file $rcx_rules
+set_mode func
+unset_case_analysis [get_ports {scan_en test_mode mbist_en}]
+repair_design -slew_margin 10 {*}$::repair_design_options
+set_case_analysis 0 [get_ports {scan_en test_mode mbist_en}]
 repair_timing -hold -setup_margin 25
 reroute_changed 1 $before
 

@@ -70,11 +70,10 @@
    "+test=idle",
    "+test=combs",
    "+test=stalls +seed=7",
-   "+test=framing",
+   "+test=framing,handover",
    "+test=muted,saturation",
    "+test=resets +seed=3",
    "+test=regs +seed=5",
-   "+test=handover",
    "+test=bist",
    "+test=bist +sram_fault_a=u_ant1.*g_bank[4] +sram_fault_b=u_cfg_ram +sram_fault_c=u_ant3",
    "+test=bist +sram_fault_a=u_ant2.*g_bank[11] +sram_fault_b=u_ant0.*g_bank[5] +sram_fault_c=u_rec_ram"

@@ -59,7 +59,7 @@
    "+test=idle",
    "+test=combs",
    "+test=stalls +seed=7",
-   "+test=framing",
+   "+test=framing,handover",
    "+test=muted,saturation",
    "+test=resets +seed=3",
    "+test=regs +seed=5",

@@ -45,7 +45,7 @@ Testbench runs
 --------------
 
 Each run prints its progress and ends with ``BENCH PASS`` or
-``BENCH FAIL``. The sign-off command repeats the thirteen runs below on the
+``BENCH FAIL``. The sign-off command repeats the runs below on the
 RTL, on the netlists and for every mutant, so they must stay within 40
 seconds together. On the RTL they take under 3 seconds, and all of them pass
 in the two-state and in the four-state simulator.
@@ -70,7 +70,10 @@ in the two-state and in the four-state simulator.
      - Every comb, 1 to 13 PRBs, comb-tone counts that leave a partial step,
        nonzero ``re_offset`` and ``m0``. At 21 points ``tone0`` and
        ``tone3`` are held so that a symbol end on antenna 3 falls in each
-       cycle around the one in which the next descriptor is sent.
+       cycle around the one in which the next descriptor is sent. A point
+       that the partitions cannot reach with the beats that they may take
+       is dropped after 1,000 cycles without a beat; at six lanes all 21
+       must be reached.
    * - ``+test=stalls +seed=7``
      - Random gaps in ``toneN_valid`` and drops of ``estN_ready``. Each
        antenna's input is also held alone for 150 cycles, and antennas 3
@@ -95,7 +98,8 @@ in the two-state and in the four-state simulator.
        sat out an occasion, and register access and each reset alone in
        scan test mode with ``scan_en`` at 0, one register reset with the
        read's request still held.
-   * - ``+test=handover``
+   * - ``+test=handover``, run after ``framing`` as
+       ``+test=framing,handover``
      - The handover from one resource to the next. No beat may be taken
        after an occasion stop, nor after ``run`` is cleared in the last
        symbol of a resource. While the first grid waits at the outputs,
@@ -117,6 +121,12 @@ in the two-state and in the four-state simulator.
        +sram_fault_b=u_ant0.*g_bank[5] +sram_fault_c=u_rec_ram``
      - Faults in bank 11 of ``u_ant2``, in bank 5 of ``u_ant0`` and in
        ``rec_ram``.
+
+The runs are twelve simulations, the most that the sign-off command takes.
+``make bench-lanes`` repeats all twelve with the design built at
+three lanes (``VADUZ_LANES`` 3) in the four-state simulator, and CI runs
+it. Three lanes is the one size at which a beat's comb tones and the tones
+held back can fill two groups in the ingress, which six lanes never shows.
 
 The fault plusargs are read by the SRAM simulation models, which hold bit 3
 of word 5 at 1 in every instance whose path contains the name. A ``*`` in
@@ -406,15 +416,13 @@ them equivalent on a design of this size, and the testbench cannot see
 them, so that draw stays under its bar. The sign-off runs' own draw is
 unchanged: 29 of 30 and 18 of 20 at the top (run f1).
 
-Release 1.1
------------
+Occasion stop
+-------------
 
-``eco/occ_stop.patch`` adds the occasion stop to the RTL, the reference
-model, the testbench and the cases, and make applies it to a copy of the
-project. The model's register class writes the expected reads of the new
-``stop`` case (``tests/cases/stop/reads.hex`` in the copy). The sequence
-runs inside ``+test=regs +seed=5``, because the bench already has its
-twelve runs, and ``+test=stop`` runs it alone. Every register read is
+The occasion stop of release 1.1 is tested by a sequence of the testbench.
+The model's register class writes the expected reads of the ``stop`` case
+(``tests/cases/stop/reads.hex``). The sequence runs inside
+``+test=regs +seed=5``, and ``+test=stop`` runs it alone. Every register read is
 compared with the model. The sequence:
 
 * reads ``ID`` (0x50525302), ``OCC_STOP`` and ``STATUS`` after reset;
@@ -435,9 +443,10 @@ the outputs and are let go a chosen number of cycles after a ``clk_reg``
 edge of fixed phase, and a search with ``CTRL`` reads finds the offset at
 which the expiry meets the access.
 
-The sign-off command's run of the ECO'd top in the patched copy (run e2)
-gives these results on the patched RTL, the patched RTL's synthesized
-netlist and the ECO's final netlist. Run f2 repeats the function checks
+In release 1.1 the change was a patch that make applied to a copy of the
+project, with the ECO on the routed top. The sign-off command's run of the
+ECO'd top in that copy (run e2) gave these results on the patched RTL, the
+patched RTL's synthesized netlist and the ECO's final netlist. Run f2 repeats the function checks
 with the checks added for the further mutant draws, on the same netlists.
 
 .. list-table::

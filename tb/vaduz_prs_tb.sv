@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Lanes of the build, 6 when the design's files do not set them
+`ifndef VADUZ_LANES
+`define VADUZ_LANES 6
+`endif
+
 module vaduz_prs_tb;
 
   localparam int ANTENNAS = 4;

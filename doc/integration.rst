@@ -11,15 +11,12 @@ Deliverables
 ------------
 
 Every view is built by make from a clean checkout, for both levels. None is
-kept in the repository. ``make signoff`` builds both layouts and the ECO of
-release 1.1, signs them off and ends with ``make handoff``, which collects
-the views from the final databases and the runs of that same
-``make signoff``. The views of release 1.1 are in ``build/handoff_1.1``,
-and those of release 1.0.1 in ``build/handoff``, each with
-``prs_antenna/`` and ``vaduz_prs/`` for each level's views, ``test/``,
-``power/`` and ``ir/`` for the results, and ``MANIFEST``. In release 1.1
-the top's views come from the ECO's database and its sign-off run, and the
-partition's are those of release 1.0.1.
+kept in the repository. ``make signoff`` builds both layouts, signs them off
+and ends with ``make handoff``, which collects the views from the final
+databases and the runs of that same ``make signoff``. They are in
+``build/handoff``, with ``prs_antenna/`` and ``vaduz_prs/`` for each
+level's views, ``test/``, ``power/`` and ``ir/`` for the results, and
+``MANIFEST``.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,137 @@
 Releases
 ========
 
-Release 1.1 is the current release. It is release 1.0.1 with one
-functional change, made as an ECO on the routed top. Release 1.0.1 stays
-buildable from the same commit, and make builds both.
+Release 1.2 is the current release. It holds release 1.1's occasion stop
+in the sources, mends three RTL faults of release 1.1, and lays out both
+levels again. Releases 1.1 and 1.0.1 are rebuilt from their own commits.
+
+Release 1.2
+-----------
+
+Release 1.2 of Vaduz-PRS is commit 491b7f8. The commits after it change
+only the README, these pages, the run records and the pictures.
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - What it does
+   * - Occasion stop in the sources
+     - The RTL, model, testbench and case changes of ``eco/occ_stop.patch``
+       stand in ``rtl/``, ``model/``, ``tb/`` and ``tests/``. The register
+       map, ``ID`` (0x50525302) and the behaviour at the ports are release
+       1.1's.
+   * - Ingress ready (partition)
+     - ``tone_ready`` is 1 only while a descriptor covers the next beat. The
+       ingress counts the descriptors whose symbol's final beat is still to
+       come, where release 1.1 looked at its descriptor queue, which empties
+       only when a symbol has been framed, a few cycles after its final beat
+       was taken. Release 1.1 took up to three beats of the next symbol
+       after an occasion stop, or after ``run`` was cleared in a resource's
+       last symbol, and framed them later as the start of the next
+       resource's.
+   * - Next resource after the readout (top)
+     - The scheduler leaves its select state only when the grid before has
+       left every enabled antenna and its record is written. Release 1.1
+       selected the next resource, copied its entry, sampled ``ant_en``
+       and sent its descriptors during the readout, so a change of ``run``,
+       ``NUM_RES``, the entry or ``ant_en`` made then acted one resource too
+       early, and with ``run`` cleared or fewer antennas the block could
+       wait for good.
+   * - Gearbox below four lanes (partition)
+     - At three lanes one beat's four comb tones and the tones held back
+       can fill two groups. The gearbox now holds a whole group, and a beat
+       waits while its tones would not fit. Release 1.1 lost a tone of comb
+       2 over two PRBs or more at three lanes. Six lanes, as delivered, is
+       not affected.
+   * - Lane count
+     - The define ``VADUZ_LANES`` sets ``LANES`` for both levels and the
+       testbench (6 when it is not given), and ``make bench-lanes`` runs
+       every bench run at three lanes.
+   * - Layout flow
+     - The partition's ECO stage sizes the kept port buffers to their
+       loads, repairs slew with the mode pins' constants dropped, keeps
+       25 ps of setup slack on hold cells and repairs once more on the
+       routed wires when the first round leaves a miss. Both ECO stages fail
+       on an antenna or router violation that ``signoff/pending`` does not
+       list.
+   * - CI
+     - CI judges the delivered layout of both levels (slack, macros, grid,
+       routing, equivalence) and runs the bench at three lanes. The release
+       1.1 ECO and its equivalence left CI.
+
+The full-load figure of release 1.1 (3,290 cycles) was not the worst that
+the interface page's definition gives there: back-to-back resources took
+3,322 cycles, because their first beats were taken during the readout
+before. Release 1.2 takes 2,955 cycles for each of two back-to-back
+full-load resources, from the first input beat to the last output beat.
+
+Verdicts
+~~~~~~~~
+
+From the workspace's runs on the layouts of commit 491b7f8
+(``runs/t32_release_1_2.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``prs_antenna``
+     - p32, whole run with ``--record``
+     - SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults, record (recorded)
+   * - ``vaduz_prs``
+     - t32, whole run with ``--record``
+     - SIGNOFF OPEN: 28 passed; open: ir; not applicable: frozen, antenna,
+       rebuilt, faults, record (recorded)
+
+CLEANRUN
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Item
+     - Figure
+     - Reason
+   * - Top ``ir`` (``signoff/pending``, tool item)
+     - 3.75% (VDD), 4.97% (VSS) at one node, limit 1.8%
+     - As in releases 1.0.1 and 1.1: the command draws each partition's
+       whole power at one M1 node at the partition's centre, where the top
+       has no M1. The flat check ``ir_rule`` stands in and passes (2.12%
+       and 1.70% at 1.25 times full load).
+   * - Mutants of a second draw
+     - 25 of 30 (83%, bar 85%) with ``--seed 2`` at the top (run m9)
+     - The same five survivors as with release 1.1's sources (run m6),
+       argued unobservable at the ports in ``doc/verification.rst``. The
+       sign-off runs' own draws pass.
+   * - DRC windows
+     - 193 of the top's 962 windows in run t32
+     - The layouts are new, so the further draws of earlier releases do
+       not carry over. No further draw and no full-die run was made.
+   * - Fault coverage, hand-off views in a chip flow
+     - not measured, not read back
+     - As for release 1.0.1.
+
+Rebuilding
+~~~~~~~~~~
+
+From a checkout that stands beside the workspace holding the locked limits:
+
+.. code-block:: sh
+
+   git checkout 491b7f8
+   make signoff      # both layouts, sign-off of the partition and the top, checks, scan, hand-off
+   make release      # the top's run with the release bars, which fails on the ir item
 
 Release 1.1
 -----------
@@ -21,10 +149,10 @@ layout script or layout of either release changes.
 How it is built
 ~~~~~~~~~~~~~~~
 
-Release 1.0.1's RTL, scripts and databases are unchanged, and make still
-rebuilds them. The RTL, model, testbench and case changes are
-``eco/occ_stop.patch``, which make applies to a copy of the project
-(``build/eco_tree``); that copy is resynthesized as the reference for
+At commit e555dfd (and up to ee6be01), release 1.0.1's RTL, scripts and
+databases are unchanged, and make rebuilds them. The RTL, model, testbench
+and case changes are ``eco/occ_stop.patch``, which make applies to a copy
+of the project (``build/eco_tree``); that copy is resynthesized as the reference for
 equivalence, and the ECO's sign-off, checks and simulations run in it. The
 ECO is the stage ``flow/eco/occ_stop.tcl`` on the top's routed database of
 1.0.1 (``build/vaduz_prs/7_eco.odb``). It adds the synthesized edit

@@ -492,6 +492,73 @@ touch, and are the survivors of the same draw on the release sources
 With the added checks the same draw on the patched sources (run m8) passes
 its bars: 27 of 30 (90%) and 17 of 20 in control logic.
 
+Release 1.2
+-----------
+
+Each of the three RTL mends of release 1.2 has a check that fails on the
+RTL of release 1.1 and passes on the mended RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Fault of release 1.1
+     - Check
+     - On release 1.1's RTL
+   * - Beats taken with no descriptor
+     - ``+test=handover``: no beat after an occasion stop until the next
+       walk, none of a resource that never runs after ``run`` is cleared in
+       the last symbol, and the restarted grids
+     - barred beats taken on every antenna after the stop and after the
+       clear
+   * - Next resource started during the readout
+     - every run: no beat of a resource while an earlier grid is still due;
+       ``+test=handover``: ``run`` cleared, resource 1's words 1 to 5,
+       ``ant_en`` 0x3 and ``NUM_RES`` 1 written while the first grid is
+       held
+     - the first beat of resource 1 taken while est0 owes resource 0's
+       grid, in seven runs; in the handover run wrong grids, records and
+       ``REC_PTR``
+   * - A lost comb tone at three lanes
+     - ``make bench-lanes``, every run with ``VADUZ_LANES`` 3
+     - 7 of 12 runs fail (combs and workload hang, the others read wrong
+       grids)
+
+In the handover run's restart after the stop, release 1.1's grid came out
+right, because the three beats taken early were framed in order. Only the
+check that no beat is taken after the stop catches that part. Resource 1 of
+the held-grid parts has R = 1, so the new ``beta`` of part (b) does not
+show in its grid, and only words 1 to 4 are tested there.
+
+The sign-off runs on the release's sources and layouts (p32 and t32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Partition (p32)
+     - Top (t32)
+   * - bench, on the RTL
+     - pass
+     - pass
+   * - gatesim, the synthesized and final netlists from three random
+       starts and all ones
+     - 24 of 24
+     - 24 of 24
+   * - coverage
+     - 99.5% of lines, 94.4% of branches
+     - 99.2% of lines, 96.9% of branches
+   * - mutants, the command's draw
+     - 28 of 30 and 20 of 20 in control logic
+     - 29 of 30 and 18 of 20 in control logic
+   * - equiv and rtl
+     - equal
+     - equal
+
+A further draw at the top (``--seed 2``, run m9) caught 25 of 30 (83%,
+under the 85% bar), with the same five survivors as on release 1.1's
+sources (run m6, `Survivors of further draws`_).
+
 Project checks
 --------------
 

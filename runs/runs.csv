@@ -87,3 +87,11 @@ p31,prs_antenna,sign-off (whole; release bars; make signoff on a clean clone of 
 t31,vaduz_prs,sign-off (whole; open: ir tool item; same make signoff),13.0,0.0,10.5,0,0,3278,19149 synthesized,e555dfd,e6_clean_release.rst
 e6p,prs_antenna,sign-off (whole in the patched copy; same make signoff),9.2,0.0,9.1,0,0,8931,55537 synthesized,e555dfd,e6_clean_release.rst
 e6,vaduz_prs_eco,sign-off (whole in the patched copy; open: ir tool item; frozen and goals pass; same make signoff),13.0,0.0,10.8,0,0,3300,19350 synthesized (patched RTL),e555dfd,e6_clean_release.rst
+p32a,prs_antenna,6_eco (first run of the mended RTL; hold cells on bc_step_cos[89] cost 20 ps once routed),-5.4,-5.4,9.6,0,0,,55586 synthesized,d90f596,t32_release_1_2.rst
+t32a,vaduz_prs,7_eco (same run; tone1_last missed at the partition pin; 31.4 ps setup in its view),-1.9,-1.9,8.6,0,0,,19406 synthesized,d90f596,t32_release_1_2.rst
+p32b,prs_antenna,6_eco (tone_last taken last; 25 ps setup margin on hold cells; second round on routed wires after -1.1 ps hold),13.6,0.0,7.1,0,0,,55653 synthesized,17b00e9,t32_release_1_2.rst
+t32b,vaduz_prs,7_eco (on the partition views of p32b),21.2,0.0,9.7,0,0,,19406 synthesized,17b00e9,t32_release_1_2.rst
+p32c,prs_antenna,sign-off electrical and slack only (16 pins over the 0.32 ns slew limit on the BIST enable and scan enable trees),,,,,,,,17b00e9,t32_release_1_2.rst
+p32,prs_antenna,sign-off (whole; --record; port buffers sized and mode-pin slew repaired in the ECO stage; flow 6_eco +14.1/+1.4 ps),7.6,0.0,2.9,0,0,8909,55641 synthesized,0e53b11,t32_release_1_2.rst
+t32,vaduz_prs,sign-off (whole; --record; open: ir tool item; flow 7_eco +37.8/+8.5 ps),39.3,0.0,10.1,0,0,3278,19400 synthesized,2c6f7a4,t32_release_1_2.rst
+m9,vaduz_prs,sign-off mutants only (--seed 2 on the release 1.2 sources; 25 of 30 caught (bar 85%); the five survivors of m6),,,,,,,,d90f596,t32_release_1_2.rst

@@ -91,7 +91,26 @@ From the workspace's runs on the layouts of commit 491b7f8
      - SIGNOFF OPEN: 28 passed; open: ir; not applicable: frozen, antenna,
        rebuilt, faults, record (recorded)
 
-CLEANRUN
+``make signoff`` on a clean clone of 491b7f8 beside the workspace, with an
+empty build folder, rebuilt both layouts equal to the workspace's (the same
+``final.def`` and ``synth.v`` at both levels) and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``prs_antenna``
+     - p33, whole run with the release bars
+     - SIGNOFF PASS: 29 passed (record among them); not applicable:
+       frozen, antenna, rebuilt, levels, faults
+   * - ``vaduz_prs``
+     - t33, whole run
+     - SIGNOFF OPEN: 29 passed (record among them); open: ir; not
+       applicable: frozen, antenna, rebuilt, faults
+
+Every figure of p33 and t33 equals p32's and t32's.
 
 Open items
 ~~~~~~~~~~
@@ -115,9 +134,12 @@ Open items
        argued unobservable at the ports in ``doc/verification.rst``. The
        sign-off runs' own draws pass.
    * - DRC windows
-     - 193 of the top's 962 windows in run t32
-     - The layouts are new, so the further draws of earlier releases do
-       not carry over. No further draw and no full-die run was made.
+     - 154 of the partition's 192 and 373 of the top's 962 windows checked
+     - The layouts are new, so the draws of earlier releases do not carry
+       over. Ten draws in the partition and three at the top (runs p32,
+       t32, d1, d2) found no violation. The 38 partition windows never
+       drawn hold 4,699 standard cells, and 5 of the 589 top windows never
+       drawn hold top cells (86). No full-die run was made.
    * - Fault coverage, hand-off views in a chip flow
      - not measured, not read back
      - As for release 1.0.1.

@@ -661,6 +661,10 @@ What is not covered
   that no legal input shows (``Survivors of further draws``). The proof
   and trace comparisons behind those arguments were not kept.
 * DRC of the whole die. Each sign-off run checks a fifth of the 10 um
-  windows, and further draws on the release layouts (runs p29 and t30,
-  ``runs/t30_drc_windows.rst``) reached 180 of the partition's 192 windows
-  and 942 of the top's 962. The windows never drawn were not checked.
+  windows. On release 1.2's layouts, the sign-off runs and further draws
+  (runs d1 and d2) reached 154 of the partition's 192 windows in ten draws
+  and 373 of the top's 962 in three, with no violation. The 38 partition
+  windows never drawn hold 4,699 standard cells; of the 589 top windows
+  never drawn, 5 hold top standard cells (86 in all) and the others lie
+  over the partitions and SRAMs. The windows never drawn were not
+  checked.

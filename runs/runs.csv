@@ -95,3 +95,8 @@ p32c,prs_antenna,sign-off electrical and slack only (16 pins over the 0.32 ns sl
 p32,prs_antenna,sign-off (whole; --record; port buffers sized and mode-pin slew repaired in the ECO stage; flow 6_eco +14.1/+1.4 ps),7.6,0.0,2.9,0,0,8909,55641 synthesized,0e53b11,t32_release_1_2.rst
 t32,vaduz_prs,sign-off (whole; --record; open: ir tool item; flow 7_eco +37.8/+8.5 ps),39.3,0.0,10.1,0,0,3278,19400 synthesized,2c6f7a4,t32_release_1_2.rst
 m9,vaduz_prs,sign-off mutants only (--seed 2 on the release 1.2 sources; 25 of 30 caught (bar 85%); the five survivors of m6),,,,,,,,d90f596,t32_release_1_2.rst
+p33,prs_antenna,sign-off (whole; release bars; make signoff on a clean clone; layout equal to p32's),7.6,0.0,2.9,0,0,8909,55641 synthesized,491b7f8,t32_release_1_2.rst
+t33,vaduz_prs,sign-off (whole; open: ir tool item; same make signoff; record passes),39.3,0.0,10.1,0,0,3278,19400 synthesized,491b7f8,t32_release_1_2.rst
+ci12,both,CI dry run on a clean clone (all steps pass in 1432 s; same final.def at both levels),,,,0,0,,,39d1c45,t32_release_1_2.rst
+d1,vaduz_prs,sign-off drc only (--seed 701 and 702 on the t32 layout; no violation; 373 of 962 windows reached with t32),,,,,0,,,491b7f8,t32_release_1_2.rst
+d2,prs_antenna,sign-off drc only (--seed 711 to 719 on the p32 layout; no violation; 154 of 192 windows reached with p32),,,,,0,,,491b7f8,t32_release_1_2.rst

@@ -142,12 +142,40 @@ capture of one edge passes on ``clk_core`` (41,186 flops) and ``clk_reg``
 (89 flops); the cut chain and the stuck scan enable fail as they must. The
 hand-off holds 45 files.
 
+Clean run and CI
+----------------
+
+``make signoff`` on a clone of 491b7f8 beside the workspace, with an empty
+build folder, at eight threads and eight sign-off jobs, ended with exit 0
+in 116 minutes. Both levels' ``final.def`` (bfd6f3e4, c88d26b0) and
+``synth.v`` (180d92fc, e18d79eb) equal the workspace's, and:
+
+.. code-block:: text
+
+   p33  SIGNOFF PASS prs_antenna: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   t33  SIGNOFF OPEN vaduz_prs (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+p33 ran with ``--release``. Both runs compared their figures with the
+record and passed, and every figure equals p32's and t32's. The project's
+checks gave the same reports as in the workspace, the scan simulations
+passed, and the hand-off was built.
+
+CI on a clean clone of 39d1c45 (``.ci/run`` with an empty home) passed in
+1,432 s and built the same two ``final.def`` files, with 0 antenna and 0
+router violations in both ECO stages and both final netlists equivalent to
+the RTL.
+
 Not run or not checked
 ----------------------
 
 * DRC: each run draws a fifth of the windows (39 of the partition's 192
-  and 193 of the top's 962 in p32 and t32). The further draws of earlier
-  releases were on other layouts and do not carry over.
+  and 193 of the top's 962). Further draws (``--only drc --seed``, seeds
+  711 to 719 in the partition, run d2, and 701 and 702 at the top, run d1)
+  reached 154 of 192 and 373 of 962 windows, with no violation. The new
+  windows per partition draw fell from 27 to 4. The 38 partition windows
+  never drawn hold 4,699 standard cells; 5 of the 589 top windows never
+  drawn hold top cells (86), the others lie over partitions and SRAMs
+  (``scripts/drc_windows.py``, ``scripts/drc_coverage.py``).
 * A second mutant draw at the top (``--seed 2``, run m9) caught 25 of 30,
   under the 85% bar, with the five survivors of run m6.
 * No ATPG, and no chip-level flow read the hand-off views.
